@@ -59,6 +59,7 @@ module satipo_tap (
     reg         tdo_data;
     reg         tdo_drive;
     reg         dr_out;
+    reg         capture_boundary;
 
     wire        done_sync;
     wire        select_boundary;
@@ -198,6 +199,19 @@ module satipo_tap (
         end
     end
 
+    // The boundary register's capture enable comes from a flip-flop of its
+    // own, set on the falling edge inside Capture-DR and read by the cells on
+    // the rising edge that ends it. Being a register output, it can be held
+    // at 0 in the functional constraints, where the pins' paths into the
+    // boundary register are cut (see the functional mode's constraints).
+    always @(negedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            capture_boundary <= 1'b0;
+        end else begin
+            capture_boundary <= select_boundary & capture_dr;
+        end
+    end
+
     // tdo
     always @(*) begin
         if (select_boundary) begin
@@ -224,7 +238,7 @@ module satipo_tap (
     assign tdo = tdo_data;
     assign tdo_enable = tdo_drive;
     assign test_logic_reset = in_reset;
-    assign boundary_capture = select_boundary & capture_dr;
+    assign boundary_capture = capture_boundary;
     assign boundary_shift = select_boundary & shift_dr;
     assign boundary_update = select_boundary & update_dr;
     assign extest = extest_selected;
