@@ -13,15 +13,14 @@ set_case_analysis 0 [get_pins {u_core/u_ain/u_port_a_clock/u_combine/A u_core/u_
 
 # The TAP holds neither SAMPLE nor EXTEST here, so the boundary register
 # never captures and the pads' paths into it are cut.
-set_case_analysis 0 [get_pins -of_objects [get_nets boundary_capture] -filter "direction == output"]
+set_case_analysis 0 [get_pins -of_objects [get_cells u_tap/capture_boundary*] -filter "direction == output"]
 
 source constraints/board.sdc
 
 # The TDM side is halted and its outputs send 0 while BIST runs, so its pads
 # are bounded by one core period from the pin, hold left out.
-set bclk_edge [at_mean_arrival bclk]
-set_input_delay {*}$bclk_edge 0.0 [get_ports {tdm_in* tdm_fsync}]
-set_output_delay {*}$bclk_edge 0.0 [get_ports tdm_out*]
+set_input_delay -clock bclk 0.0 [get_ports {tdm_in* tdm_fsync}]
+set_output_delay -clock bclk 0.0 [get_ports tdm_out*]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports {tdm_in* tdm_fsync}]
 set_false_path -hold -from [get_ports {tdm_in* tdm_fsync}]
 set_max_delay 8.68 -ignore_clock_latency -to [get_ports tdm_out*]

@@ -11,4 +11,6 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
-source /opt/signoff/sdc.tcl
+# Every port is a pad, so its budget counts from the edge at the clock pin,
+# not from the mean arrival at the registers. Inputs then need hold delay
+# equal to the tree's insertion, which repair adds.

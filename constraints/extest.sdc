@@ -15,18 +15,16 @@ source constraints/board.sdc
 
 # Boundary data pads at the TAP's own budgets. Inputs are captured on the
 # rising tck edge, outputs updated on the falling one.
-set tck_edge [at_mean_arrival tck]
 set boundary_inputs [get_ports {tdm_in* tdm_fsync spi_sclk spi_cs_n spi_mosi spi_miso irq_n}]
 set boundary_outputs [get_ports {tdm_out* spi_miso irq_n}]
-set_input_delay {*}$tck_edge -max 40.0 $boundary_inputs
-set_input_delay {*}$tck_edge -min 0.0 $boundary_inputs
-set_output_delay {*}$tck_edge -max 35.0 $boundary_outputs
-set_output_delay {*}$tck_edge -min 0.0 $boundary_outputs
+set_input_delay -clock tck -max 40.0 $boundary_inputs
+set_input_delay -clock tck -min 0.0 $boundary_inputs
+set_output_delay -clock tck -max 35.0 $boundary_outputs
+set_output_delay -clock tck -min 0.0 $boundary_outputs
 
 # rst_n is released through reset synchronizers, out of phase with every
 # clock, so it is bounded from its pin with hold left out.
-set clk_edge [at_mean_arrival clk]
-set_input_delay {*}$clk_edge 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

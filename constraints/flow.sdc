@@ -12,20 +12,18 @@ set_case_analysis 0 [get_pins {u_core/u_ain/u_port_a_clock/u_combine/B u_core/u_
 
 # Boundary capture held off as in the func mode: the pins' paths into the
 # boundary register are timed in extest.
-set_case_analysis 0 [get_pins -of_objects [get_nets boundary_capture] -filter "direction == output"]
+set_case_analysis 0 [get_pins -of_objects [get_cells u_tap/capture_boundary*] -filter "direction == output"]
 
 source constraints/board.sdc
 
-set bclk_edge [at_mean_arrival bclk]
-set_input_delay {*}$bclk_edge -max 18.0 [get_ports {tdm_in* tdm_fsync}]
-set_input_delay {*}$bclk_edge -min 0.0 [get_ports {tdm_in* tdm_fsync}]
-set_output_delay {*}$bclk_edge -max 16.0 [get_ports tdm_out*]
-set_output_delay {*}$bclk_edge -min 0.0 [get_ports tdm_out*]
+set_input_delay -clock bclk -max 18.0 [get_ports {tdm_in* tdm_fsync}]
+set_input_delay -clock bclk -min 0.0 [get_ports {tdm_in* tdm_fsync}]
+set_output_delay -clock bclk -max 16.0 [get_ports tdm_out*]
+set_output_delay -clock bclk -min 0.0 [get_ports tdm_out*]
 
 # The tester sets scan_en between capture pulses, so one core period
 # bounds it from the pin and its hold is not checked.
-set clk_edge [at_mean_arrival clk]
-set_input_delay {*}$clk_edge 0.0 [get_ports scan_en]
+set_input_delay -clock clk 0.0 [get_ports scan_en]
 set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 

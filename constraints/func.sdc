@@ -17,16 +17,15 @@ set_case_analysis 0 [get_pins {u_core/u_ain/u_port_a_clock/u_combine/B u_core/u_
 # nature. The same pin-to-capture paths are timed in extest against the
 # TAP's own budgets, so here the capture enable is held low and the pads'
 # paths into the boundary register are cut.
-set_case_analysis 0 [get_pins -of_objects [get_nets boundary_capture] -filter "direction == output"]
+set_case_analysis 0 [get_pins -of_objects [get_cells u_tap/capture_boundary*] -filter "direction == output"]
 
 source constraints/board.sdc
 
 # TDM lanes, launched and sampled on the rising bclk edge
-set bclk_edge [at_mean_arrival bclk]
-set_input_delay {*}$bclk_edge -max 18.0 [get_ports {tdm_in* tdm_fsync}]
-set_input_delay {*}$bclk_edge -min 0.0 [get_ports {tdm_in* tdm_fsync}]
-set_output_delay {*}$bclk_edge -max 16.0 [get_ports tdm_out*]
-set_output_delay {*}$bclk_edge -min 0.0 [get_ports tdm_out*]
+set_input_delay -clock bclk -max 18.0 [get_ports {tdm_in* tdm_fsync}]
+set_input_delay -clock bclk -min 0.0 [get_ports {tdm_in* tdm_fsync}]
+set_output_delay -clock bclk -max 16.0 [get_ports tdm_out*]
+set_output_delay -clock bclk -min 0.0 [get_ports tdm_out*]
 
 source constraints/jtag.sdc
 source constraints/host.sdc
