@@ -109,6 +109,31 @@ foreach macro [$block getInsts] {
 }
 puts "capture cells held at the SRAM pins: [llength $captured]"
 
+# Operand channel
+# Left free, the placer pulls half of the multiplier into the pin channel
+# under u_tap0 and u_tap1, and its inner nets then cross the macro row
+# through the gap between them (0.2 to 0.3 pF each, the worst setup paths
+# of the first routes). So the channel between the two macros' capture rows
+# and those of the south row is blocked for global placement, and opened
+# again before repair and legalization so that new buffers may go there.
+set tap_west [[$block findInst u_core/u_tap0/u_macro] getBBox]
+set tap_east [[$block findInst u_core/u_tap1/u_macro] getBBox]
+set channel_top [$tap_west yMin]
+set channel_bottom [[[$block findInst u_core/u_state/u_macro] getBBox] yMax]
+foreach inst $captured {
+    set box [$inst getBBox]
+    if {[string match u_core/u_tap* [$inst getName]]} {
+        set channel_top [expr {min($channel_top, [$box yMin])}]
+    } elseif {[regexp {^u_core/u_(state|coef)} [$inst getName]]} {
+        set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+    }
+}
+set channel_margin [expr {2 * $row_height}]
+set operand_channel [odb::dbBlockage_create $block [$tap_west xMin] [expr {$channel_bottom + $channel_margin}] \
+    [$tap_east xMax] [expr {$channel_top - $channel_margin}]]
+puts [format "operand channel blocked: %.1f um high" \
+    [expr {double($channel_top - $channel_bottom - 2 * $channel_margin) / $micron}]]
+
 # Global placement
 set placer_mode {}
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -118,6 +143,7 @@ global_placement -density $::env(PLACE_DENSITY) -routability_driven {*}$placer_m
 foreach inst $captured {
     $inst setPlacementStatus PLACED
 }
+odb::dbBlockage_destroy $operand_channel
 
 # Scan chains
 source flow/scan_stitch.tcl
