@@ -21,7 +21,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j $(THREADS)
 
 # constraints in every mode on the placed database
 early: $(FLOW_DIR)/place.odb
@@ -33,7 +33,7 @@ ci:
 
 ci-function:
 	$(MAKE) model-check
-	$(MAKE) bsdl extest xcheck
+	$(MAKE) bsdl extest xcheck mbist-jtag
 	$(MAKE) mutants THREADS=8
 
 ci-layout:
@@ -47,8 +47,8 @@ signoff: finish
 	failed=""; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
-	$(MAKE) bsdl extest xcheck CHECKS_DESIGN=$(FLOW_DIR)/final.v || failed="$$failed boundary"; \
-	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) bsdl extest xcheck mbist-jtag CHECKS_DESIGN="$(FLOW_DIR)/final.v tests/scan/physical_cells.v" || failed="$$failed netlist-sims"; \
+	$(MAKE) own-checks OWN_SPEF_DIR=build/signoff/satipo/parasitics || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -15,7 +15,7 @@ CHECKS_MODELS ?= \
 CHECKS_OUT ?= build/checks
 CHECKS_PULL_UP := --pull-up irq_n
 
-.PHONY: bsdl extest xcheck boundary-files
+.PHONY: bsdl extest xcheck mbist-jtag boundary-files
 
 # BSDL up to date with its tables, then checked against the design
 bsdl:
@@ -34,6 +34,11 @@ extest:
 xcheck:
 	@test -n "$(CHECKS_DESIGN)" || { echo "xcheck: no design files"; exit 1; }
 	scripts/run_xcheck.sh $(CHECKS_OUT)/xcheck $(CHECKS_DESIGN) $(CHECKS_MODELS)
+
+# March C- on every macro through the TAP, clean and with one stuck-at cell
+mbist-jtag:
+	@test -n "$(CHECKS_DESIGN)" || { echo "mbist-jtag: no design files"; exit 1; }
+	scripts/run_mbist.sh $(CHECKS_OUT)/mbist $(CHECKS_DESIGN) $(CHECKS_MODELS)
 
 # regenerate the committed BSDL and walking-ones pattern
 boundary-files:
