@@ -63,6 +63,7 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted ($spef)"
 } else {
+    set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     estimate_parasitics -placement
     set parasitics "ESTIMATE from placement, no SPEF given"
