@@ -4,10 +4,11 @@ PLACE_ODB ?= $(FLOW_DIR)/place.odb
 ROUTE_THREADS ?= 8
 export PLACE_ODB ROUTE_THREADS
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/cts.odb: $(PLACE_ODB) flow/cts.tcl flow/open.tcl $(CONSTRAINTS)
@@ -16,8 +17,17 @@ $(FLOW_DIR)/cts.odb: $(PLACE_ODB) flow/cts.tcl flow/open.tcl $(CONSTRAINTS)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/open.tcl $(CONSTRAINTS)
 	$(OPENROAD_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
+# ECO on extracted parasitics, in every mode
+$(FLOW_DIR)/eco/route.spef: $(FLOW_DIR)/route.odb flow/extract.tcl
+	mkdir -p $(FLOW_DIR)/eco
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ openroad -no_init -no_splash -exit -threads 1 flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/extract.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco/route.spef flow/eco.tcl $(CONSTRAINTS)
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+
 # final database, netlist and DEF
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/finish.tcl flow/open.tcl
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/open.tcl
 	$(OPENROAD_STAGE) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 # layout

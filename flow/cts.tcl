@@ -309,8 +309,6 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # Constraints against the built tree
-# The port budgets count from the registers' mean clock arrival, which the
-# SDC takes only once the tree exists.
 set ::clock_tree_built 1
 source constraints/flow.sdc
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
 # Final database: filler cells, supply connections, netlist and DEF for streaming
 
 source flow/open.tcl
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 
 # Filler cells
 # Plain fill only. The kit's decap cells break its Metal1 spacing (M1.b)

@@ -2,10 +2,15 @@ include = "signoff/satipo.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's folder and variant; -D flow=... -D variant=... for a trial build
+[vars]
+flow = "build/flow"
+variant = "base"
+
 [files]
-synth = "build/flow/orfs/results/ihp-sg13g2/satipo/base/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/orfs/results/ihp-sg13g2/satipo/$variant/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # corners: the kit's three, with the pad ring's Liberty
 [[corner]]
