@@ -20,9 +20,9 @@ IR_BIST ?= $(if $(OWN_VCD),$(OWN_OUT)/ir/bist.tsv)
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 own_spef = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/$(1).spef)
 
-.PHONY: own-checks clock-tree tm2-spacing ir-own chip tdm-out-valid
+.PHONY: own-checks clock-tree tm2-spacing ir-own chip tdm-out-valid signal-layers
 
-own-checks: chip tm2-spacing clock-tree tdm-out-valid ir-own
+own-checks: chip signal-layers tm2-spacing clock-tree tdm-out-valid ir-own
 
 # Every mode and corner runs, and the target fails if any of them failed.
 clock-tree:
@@ -42,6 +42,12 @@ tdm-out-valid:
 	    $(OWN_OPENROAD) scripts/check_tdm_out.tcl > $(OWN_OUT)/tdm-out-valid/$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|session|bclk|tdm-out-valid)' $(OWN_OUT)/tdm-out-valid/$$corner.log; \
 	done; exit $$failed
+
+# Signal wiring stays on Metal1 to Metal5; the ports on the bond pads are listed, not judged.
+OWN_ROUTED_DEF ?= $(basename $(OWN_DB)).def
+signal-layers:
+	@mkdir -p $(OWN_OUT)
+	python3 scripts/check_signal_layers.py $(OWN_ROUTED_DEF) 2>&1 | tee $(OWN_OUT)/signal-layers.log; test $${PIPESTATUS[0]} -eq 0
 
 chip:
 	@mkdir -p $(OWN_OUT)
