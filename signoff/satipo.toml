@@ -101,3 +101,100 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses both reset synchronizers, so the tester drives the scanned registers' resets from the pin and holds rst_n high while it shifts and captures"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "The TAP and boundary registers take trst_n directly. With tms high at the release, each of them already loads its reset value in Test-Logic-Reset (u_tap.u_sync_done sees done low, because start is cleared with the TAP), so a release near a tck edge moves none of them."
+
+# boundary capture of clock and reset pins
+[[crossing]]
+scheme = "other"
+from = ["clk", "tdm_bclk", "rst_n"]
+to = ["u_boundary.u_cell_clk.capture_shift", "u_boundary.u_cell_tdm_bclk.capture_shift", "u_boundary.u_cell_rst_n.capture_shift"]
+modes = ["extest"]
+reason = "These observe-only cells sample their pins at Capture-DR like every other pin, and the pins move on their own. The captured bit has half a tck period to settle before tdo_data or the next cell takes it, and it means something only while the board holds the pin."
+
+# host pins
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_mosi"]
+modes = ["func", "capture", "bist"]
+reason = "the SPI pins are oversampled by the core clock through two-flop synchronizers, and EXTEST holds them idle at the core"
+
+# events and handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx.ready_toggle", "u_core.u_tx.turn_toggle"]
+reason = "the input-ready and transmitter-turn events cross into clk as toggles, which change once a frame"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.halt_request", "u_core.u_rx.halted"]
+reason = "the TDM halt request and its acknowledge are the two levels of a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ain.u_port_a_clock.active0", "u_core.u_ain.u_port_a_clock.request0", "u_core.u_aout.u_port_a_clock.active0", "u_core.u_aout.u_port_a_clock.request0"]
+reason = "handshake levels of the port A clock muxes, where each side opens its gate only after the other side reports its own gate closed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_selected", "u_tap.start", "u_core.u_mbist.done"]
+reason = "mbist_selected and start are levels that change only at Update-IR or Update-DR, and done is a level that answers start, so each holds for many periods of the clock that takes it"
+
+# held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx.ready_half"]
+to = ["u_core.u_rx.input_half"]
+reason = "ready_half is loaded on the same bclk edge as ready_toggle and changes next a frame later, so it is stable when the synchronized toggle enables input_half"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.fail"]
+to = ["u_tap.bist_register"]
+reason = "The fail flags settle in DRAIN before done rises and are cleared only by a new run, which needs start to fall and so drops done first. Capture-DR takes them only behind the synchronized done."
+
+# port A of the audio buffers
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.op_read", "u_core.u_mbist.op_write", "u_core.u_mbist.op_address", "u_core.u_mbist.op_data"]
+to = ["u_core.u_ain.u_macro.A_BIST_*", "u_core.u_aout.u_macro.A_BIST_*"]
+modes = ["func", "extest"]
+reason = "the BIST operation registers change only in the RUN state, which MBIST reaches after the synchronized request0 has closed the bclk gate of each port A clock mux"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx.aout_read", "u_core.u_tx.aout_address", "u_core.u_rx.busy", "u_core.u_rx.lane", "u_core.u_rx.slot", "u_core.u_rx.write_half", "u_core.u_rx.g_lane[*].shift"]
+to = ["u_core.u_ain.u_macro.A_*", "u_core.u_aout.u_macro.A_*"]
+modes = ["bist"]
+reason = "The clk gate of port A opens only after the halt acknowledge and the synchronized active0 report that the bclk gate is closed. The halted TDM side keeps A_MEN low from then on, so the macro ignores the address and data that still move on bclk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_aout.u_macro.A_DOUT"]
+to = ["u_core.u_aout.a_capture"]
+modes = ["bist"]
+reason = "the synchronized halt holds aout_capture low, so the bclk capture register keeps its word while port A reads on clk"
+
+# flagged data
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_aout.g_compare_a.bist_capture"]
+to = ["u_core.u_mbist.ones_seen", "u_core.u_mbist.zeros_seen"]
+modes = ["func", "extest"]
+reason = "In operation bist_capture follows port A reads on bclk, and these two flags may sample it as it changes. The fail flags take them only through check, which stays low outside a BIST run, and a run starts only after port A has moved to clk."
+
+# TDM pins outside operation
+[[crossing]]
+scheme = "static"
+from = ["tdm_in", "tdm_fsync"]
+modes = ["capture"]
+reason = "the tester neither changes nor strobes the TDM pins between capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["tdm_in", "tdm_fsync"]
+modes = ["bist"]
+reason = "While MBIST holds the TDM side halted, framed stays low and busy is cleared, so nothing that these pins load reaches the input buffer or clk. Framing restarts at the first frame sync after the halt falls."
