@@ -72,7 +72,7 @@ proc table_powers {file} {
 
 # Loads
 # Each load is a table of instance powers over its window of the workload
-# run, written by scripts/load_power.tcl or by signoff's power check. The
+# run, as signoff's power check writes it (power/instances.tsv). The
 # estimate uses the timer's default activity, the same for both loads, and
 # is labelled so.
 set loads {}

@@ -10,12 +10,12 @@ OWN_OUT ?= build/own
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_TREE_MODES ?= func shift capture bist extest
 
-# workload activity for the IR loads
-OWN_VCD ?=
-OWN_BENCH_LOG ?=
-OWN_VCD_SCOPE ?= satipo_tb/dut
-IR_PROGRAM ?= $(if $(OWN_VCD),$(OWN_OUT)/ir/program.tsv)
-IR_BIST ?= $(if $(OWN_VCD),$(OWN_OUT)/ir/bist.tsv)
+# IR loads: signoff's power over the BIST window of the workload run (its
+# [power] window) and over the program window (signoff/program_power.toml)
+SIGNOFF_OUT ?= build/signoff/satipo
+IR_BIST ?= $(SIGNOFF_OUT)/power/instances.tsv
+IR_PROGRAM ?= $(OWN_OUT)/power-program/power/instances.tsv
+SIGNOFF_VARS ?=
 
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 own_spef = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/$(1).spef)
@@ -65,20 +65,9 @@ tm2-spacing:
 	  $(if $(OWN_DEF),--def $(OWN_DEF) --lef $(TM2_LEFS) --map $(TM2_PLATFORM)/sg13g2.map,--gds $(OWN_GDS) --top satipo_chip) \
 	  --report $(OWN_OUT)/tm2_markers.txt 2>&1 | tee $(OWN_OUT)/tm2-spacing.log; test $${PIPESTATUS[0]} -eq 0
 
-# IR loads
-# Each window of the workload run is cut from the VCD as a SAIF, and its
-# instance powers are taken in the mode that the window runs in.
-$(OWN_OUT)/ir/%.saif: $(OWN_VCD) $(OWN_BENCH_LOG) scripts/activity_window.py
-	@mkdir -p $(dir $@)
-	python3 scripts/activity_window.py --vcd $(OWN_VCD) --log $(OWN_BENCH_LOG) --window $* --scope $(OWN_VCD_SCOPE) --out $@
-
-$(OWN_OUT)/ir/program.tsv: LOAD_MODE = func
-$(OWN_OUT)/ir/bist.tsv: LOAD_MODE = bist
-$(OWN_OUT)/ir/%.tsv: $(OWN_OUT)/ir/%.saif $(OWN_DB) scripts/load_power.tcl scripts/check_session.tcl
-	CHECK_DB=$(OWN_DB) CHECK_MODE=$(LOAD_MODE) CHECK_CORNER=typ_1p20V_25C CHECK_SPEF=$(call own_spef,typ_1p20V_25C) \
-	  LOAD_SAIF=$< LOAD_SCOPE=$(OWN_VCD_SCOPE) LOAD_TABLE=$@.part \
-	  $(OWN_OPENROAD) scripts/load_power.tcl 2>&1 | tee $(OWN_OUT)/ir/$*.log; test $${PIPESTATUS[0]} -eq 0
-	mv $@.part $@
+# The program load comes from signoff's power check on the program window.
+$(OWN_OUT)/power-program/power/instances.tsv: $(OWN_DB) signoff/program_power.toml
+	signoff run signoff/program_power.toml $(SIGNOFF_VARS) --only power --out $(OWN_OUT)/power-program -j 4
 
 ir-own: $(filter $(OWN_OUT)/%,$(IR_PROGRAM) $(IR_BIST))
 	@mkdir -p $(OWN_OUT)/ir
