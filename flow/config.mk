@@ -58,5 +58,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export HOLD_SLACK_MARGIN = 0.05
 export PLACE_DENSITY = 0.55
-export PLACE_GROWTH ?= 0.05
+# Cell area from synthesis to the final layout, for the core outline: the
+# trial build of this RTL went from 446,564 um2 to 559,398 um2 (repair,
+# clock tree, antenna diodes and the ECO's hold cells).
+export PLACE_GROWTH ?= 0.25
 export GPL_TIMING_DRIVEN = 1

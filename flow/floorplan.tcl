@@ -50,9 +50,9 @@ foreach inst [$block getInsts] {
 }
 
 # Core outline
-# Placement repair adds cells after this point, so the outline is sized for
-# the placed area: the cell area grows by PLACE_GROWTH, taken from the last
-# placement run. The core is square unless the south macro row and the clock
+# Repair, the clock tree, antenna diodes and the ECO add cells after this
+# point, so the outline is sized for the final area: the cell area grows by
+# PLACE_GROWTH, taken from the last full build. The core is square unless the south macro row and the clock
 # corridor need it wider, and its corner sits on a multiple of both the site
 # width and the track pitch.
 set utilization 0.52
