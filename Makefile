@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF := signoff
 CONFIG := signoff/satipo.toml
 THREADS := 4
+SIGNOFF_FLAGS :=
 
 .PHONY: all bench mutants early ci ci-function ci-layout signoff clean
 
@@ -42,10 +43,11 @@ ci-layout:
 	$(MAKE) check_floorplan
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off run,
-# then the own checks on the final netlist and layout
+# then the own checks on the final netlist and layout (SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv)
 signoff: finish
 	failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || failed="$$failed signoff"; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) bsdl extest xcheck mbist-jtag CHECKS_DESIGN="$(FLOW_DIR)/final.v tests/scan/physical_cells.v" || failed="$$failed netlist-sims"; \
 	$(MAKE) own-checks OWN_SPEF_DIR=build/signoff/satipo/parasitics || failed="$$failed own-checks"; \

@@ -7,6 +7,7 @@ foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
 }
 read_db $flow_dir/route.odb
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # Scenes
 # Each mode's own constraints at the slow corner with the maximum RC and
@@ -14,8 +15,17 @@ set block [ord::get_db_block]
 # extraction scales only the capacitance unit of one nominal SPEF.
 set ::clock_tree_built 1
 set modes {func shift capture bist extest}
+# A clock made propagated outside read_sdc stays ideal in all but one
+# mode, so each mode's constraints are read through a file that ends with
+# the propagation and the kit's fanout limit.
+file mkdir $flow_dir/eco/sdc
 foreach mode $modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    set handle [open $flow_dir/eco/sdc/$mode.sdc w]
+    puts $handle "source constraints/$mode.sdc"
+    puts $handle "set_propagated_clock \[all_clocks\]"
+    puts $handle "set_max_fanout 8 \[current_design\]"
+    close $handle
+    read_sdc -mode $mode $flow_dir/eco/sdc/$mode.sdc
 }
 set nominal $flow_dir/eco/route.spef
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -29,18 +39,72 @@ foreach mode $modes {
     define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef slow
     define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef fast
 }
-foreach mode $modes {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-    set_max_fanout 8 [current_design]
+
+proc endpoint_slacks {scene side margin {count 1000}} {
+    set file [file join $::flow_dir eco report.txt]
+    report_checks -path_delay $side -scenes $scene -group_path_count $count -endpoint_path_count 1 \
+        -slack_max $margin -format end > $file
+    set found {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> pin slack]} {
+            lappend found $pin $slack
+        }
+    }
+    close $handle
+    return $found
+}
+
+proc setup_room {pin mode} {
+    set room 1e9
+    foreach scene [list ${mode}_slow ${mode}_fast] {
+        set paths [endpoint_slacks_to $scene $pin]
+        if {$paths ne ""} {
+            set room [expr {min($room, $paths)}]
+        }
+    }
+    return $room
+}
+
+proc endpoint_slacks_to {scene pin} {
+    set file [file join $::flow_dir eco report.txt]
+    report_checks -path_delay max -scenes $scene -to [sta::find_pin $pin] -format end > $file
+    set handle [open $file]
+    set slack ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> value]} {
+            set slack $value
+        }
+    }
+    close $handle
+    return $slack
+}
+
+# Where a new cell goes for one load pin: beside the pin on a macro, at
+# the cell otherwise
+proc load_location {pin name} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lassign [$inst getLocation] x y
+    if {[[$inst getMaster] isBlock]} {
+        lassign [[$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]] getAvgXY] found x y
+    }
+    return [list [expr {double($x) / $::micron}] [expr {double($y) / $::micron}]]
+}
+
+proc worst_slack {scene side} {
+    set worst 1e9
+    foreach {pin slack} [endpoint_slacks $scene $side 1e9 1] {
+        set worst [expr {min($worst, $slack)}]
+    }
+    return $worst
 }
 
 proc report_scenes {label} {
     foreach mode $::modes {
+        set_mode $mode
         foreach corner {slow fast} {
-            set scene [sta::find_scene ${mode}_$corner]
             puts [format "eco: %s %-14s setup %8.3f hold %8.3f" $label ${mode}_$corner \
-                [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+                [worst_slack ${mode}_$corner max] [worst_slack ${mode}_$corner min]]
         }
     }
     report_tns -max -digits 3
@@ -66,9 +130,151 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+
+# Clock pins with slow edges
+# A few leaf nets of the tree span a capture row or a stretch of the pad
+# ring, and their far sinks see up to 0.25 ns of slew at the typical corner,
+# against 0.15 ns. Each such sink gets a buffer of its own beside it. The
+# threshold is taken at the slow corner. On these wire-bound nets the slow
+# slew came out only a few percent above the typical one, so it keeps
+# 20 ps of margin.
+set clock_slew_limit 0.13
+set clock_buffers 0
+foreach pin [concat [get_pins -hier */CLK] [get_pins -hier */GATE_N] [get_pins -hier */*_CLK]] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
+    puts [format "eco: clock pin %s at %.3f ns gets eco_clock_%d" [get_full_name $pin] $slew $clock_buffers]
+    incr clock_buffers
+}
+
+# Repair, mode by mode
+# Each mode is made current in turn for its hold repair, and func comes
+# last with the setup repair. Endpoints that repair_timing leaves under
+# 0.15 ns of hold (the scan chain heads behind the TDM input pads need
+# about 2 ns at the slow corner) then get delay cells in front of them,
+# round after round, while their setup slack in the mode stays above 1 ns.
+set delay_cells 0
+foreach mode {shift capture bist extest func} {
+    set_mode $mode
+    if {$mode eq "func"} {
+        repair_design -slew_margin 10 -cap_margin 10
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    for {set round 1} {$round <= 6} {incr round} {
+        set inserted 0
+        set done {}
+        foreach scene [list ${mode}_slow ${mode}_fast] {
+            foreach {name slack} [endpoint_slacks $scene min 0.15] {
+                if {[dict exists $done $name]} continue
+                dict set done $name 1
+                set pin [sta::find_pin $name]
+                if {$pin eq "NULL" || $pin eq ""} continue
+                set room [setup_room $name $mode]
+                if {$room < 1.0} {
+                    puts "eco: hold $name $slack ns in $scene left, setup room $room ns"
+                    continue
+                }
+                insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                    -location [load_location $pin $name] \
+                    -buffer_name eco_hold_$delay_cells -net_name eco_hold_${delay_cells}_net
+                incr delay_cells
+                incr inserted
+            }
+        }
+        puts "eco: $mode hold round $round, $inserted delay cells"
+        if {$inserted == 0} break
+    }
+}
+
+# Slew and load again, after the delay cells
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Fanout
+# repair_design leaves the pads' core-side outputs alone. A net with more
+# than eight loads gets a buffer for all loads past the seventh.
+set split 0
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode} continue
+        lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    if {$driver eq "" || [llength $loads] <= 8} continue
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins [lrange $loads 7 end] \
+        -buffer_name eco_fanout_$split -net_name eco_fanout_${split}_net
+    incr split
+}
+puts "eco: $split nets split for fanout"
+
+# Slew and load by hand
+# With extracted parasitics loaded, repair_design works from wire-load
+# models (EST-0027) and passes over long routed nets, such as a hold
+# delay cell that drives a macro input across the pin channel. A load pin
+# whose slew is over its limit gets a buffer beside it, and a driver over
+# its load limit the next stronger cell of its kind. Pads keep their own.
+proc violators {check} {
+    set file [file join $::flow_dir eco report.txt]
+    report_check_types $check -violators -scenes func_slow > $file
+    set found {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend found $pin
+        }
+    }
+    close $handle
+    return [lsort -unique $found]
+}
+
+proc stronger {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> stem size]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next > $size && [[ord::get_db] findMaster ${stem}_$next] ne "NULL"} {
+            return ${stem}_$next
+        }
+    }
+    return ""
+}
+
+set_mode func
+set electrical 0
+foreach name [concat [violators -max_slew] [violators -max_capacitance]] {
+    if {[string match u_pad_* $name] || [string first / $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[get_property $pin direction] eq "output"} {
+        set master [stronger [[$inst getMaster] getName]]
+        if {$master eq ""} {
+            puts "eco: no stronger cell for $name"
+            continue
+        }
+        replace_cell [$pin instance] $master
+        puts "eco: $name now on $master"
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [load_location $pin $name] \
+            -buffer_name eco_slew_$electrical -net_name eco_slew_${electrical}_net
+        puts "eco: $name gets eco_slew_$electrical"
+    }
+    incr electrical
+}
 
 # Legalization of the new and resized cells only
 set touched {}
@@ -90,6 +296,21 @@ foreach inst $held {
 }
 check_placement -verbose
 puts "eco: [llength $touched] cells new or resized"
+
+# Trunk nets
+# The clock trunk's nets (double width and spacing) are routed again in
+# full. Left in place, the router reworked some of them around the new
+# cells and one to three came out open at a buffer input, short of Metal2
+# minimum area, while it reported no marker. Dropping only their rule left
+# one open. Routed from scratch, as in the routing stage, they close.
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr trunk_nets
+    }
+}
+puts "eco: $trunk_nets trunk nets to route again"
 
 # Nets on those cells lose their wires and are routed again
 set rerouted 0
