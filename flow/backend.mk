@@ -17,14 +17,25 @@ $(FLOW_DIR)/cts.odb: $(PLACE_ODB) flow/cts.tcl flow/open.tcl $(CONSTRAINTS)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/open.tcl $(CONSTRAINTS)
 	$(OPENROAD_STAGE) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-# ECO on extracted parasitics, in every mode
+# ECO on extracted parasitics, in every mode: a first pass on the routed
+# database, then a second one on the first's result, extracted again
+EXTRACT = openroad -no_init -no_splash -exit -threads 1 flow/extract.tcl
+ECO_RUN = openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl
+
 $(FLOW_DIR)/eco/route.spef: $(FLOW_DIR)/route.odb flow/extract.tcl
 	mkdir -p $(FLOW_DIR)/eco
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ openroad -no_init -no_splash -exit -threads 1 flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/extract.log; \
-	    test $${PIPESTATUS[0]} -eq 0
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(EXTRACT) 2>&1 | tee $(FLOW_DIR)/extract.log; test $${PIPESTATUS[0]} -eq 0
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco/route.spef flow/eco.tcl $(CONSTRAINTS)
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+$(FLOW_DIR)/eco1.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco/route.spef flow/eco.tcl $(CONSTRAINTS)
+	ECO_PASS=eco1 ECO_INPUT=$(FLOW_DIR)/route.odb ECO_SPEF=$(FLOW_DIR)/eco/route.spef ECO_OUTPUT=$@ ECO_HOLD_MARGIN=0.15 \
+	    $(ECO_RUN) 2>&1 | tee $(FLOW_DIR)/eco1.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/eco/eco1.spef: $(FLOW_DIR)/eco1.odb flow/extract.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(EXTRACT) 2>&1 | tee $(FLOW_DIR)/extract_eco1.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco1.odb $(FLOW_DIR)/eco/eco1.spef flow/eco.tcl $(CONSTRAINTS)
+	ECO_PASS=eco2 ECO_INPUT=$(FLOW_DIR)/eco1.odb ECO_SPEF=$(FLOW_DIR)/eco/eco1.spef ECO_OUTPUT=$@ ECO_HOLD_MARGIN=0.05 \
+	    $(ECO_RUN) 2>&1 | tee $(FLOW_DIR)/eco2.log; test $${PIPESTATUS[0]} -eq 0
 
 # final database, netlist and DEF
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/finish.tcl flow/open.tcl

@@ -5,7 +5,10 @@ set_thread_count $::env(NUM_CORES)
 foreach file [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
     read_liberty $file
 }
-read_db $flow_dir/route.odb
+# One pass from the routed database, and a second one from the first's
+# result once it is extracted again
+set pass $::env(ECO_PASS)
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -27,9 +30,9 @@ foreach mode $modes {
     close $handle
     read_sdc -mode $mode $flow_dir/eco/sdc/$mode.sdc
 }
-set nominal $flow_dir/eco/route.spef
+set nominal $::env(ECO_SPEF)
 foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef $flow_dir/eco/route_$corner.spef
+    set spef $flow_dir/eco/${pass}_$corner.spef
     exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $nominal > $spef
     sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef -name $corner $spef
@@ -148,17 +151,19 @@ foreach pin [concat [get_pins -hier */CLK] [get_pins -hier */GATE_N] [get_pins -
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name eco_clock_$clock_buffers -net_name eco_clock_${clock_buffers}_net
-    puts [format "eco: clock pin %s at %.3f ns gets eco_clock_%d" [get_full_name $pin] $slew $clock_buffers]
+        -buffer_name ${pass}_clock_$clock_buffers -net_name ${pass}_clock_${clock_buffers}_net
+    puts [format "eco: clock pin %s at %.3f ns gets %s_clock_%d" [get_full_name $pin] $slew $pass $clock_buffers]
     incr clock_buffers
 }
 
 # Repair, mode by mode
 # Each mode is made current in turn for its hold repair, and func comes
 # last with the setup repair. Endpoints that repair_timing leaves under
-# 0.15 ns of hold (the scan chain heads behind the TDM input pads need
-# about 2 ns at the slow corner) then get delay cells in front of them,
-# round after round, while their setup slack in the mode stays above 1 ns.
+# the pass's hold margin (the scan chain heads behind the TDM input pads
+# need about 2 ns at the slow corner) then get delay cells in front of
+# them, round after round, while their setup slack in the mode stays above
+# 1 ns. The first pass keeps 0.15 ns, since its new clock buffers are timed
+# on estimated wires; the second, on extracted ones, keeps 0.05 ns.
 set delay_cells 0
 foreach mode {shift capture bist extest func} {
     set_mode $mode
@@ -171,7 +176,7 @@ foreach mode {shift capture bist extest func} {
         set inserted 0
         set done {}
         foreach scene [list ${mode}_slow ${mode}_fast] {
-            foreach {name slack} [endpoint_slacks $scene min 0.15] {
+            foreach {name slack} [endpoint_slacks $scene min $::env(ECO_HOLD_MARGIN)] {
                 if {[dict exists $done $name]} continue
                 dict set done $name 1
                 set pin [sta::find_pin $name]
@@ -183,7 +188,7 @@ foreach mode {shift capture bist extest func} {
                 }
                 insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
                     -location [load_location $pin $name] \
-                    -buffer_name eco_hold_$delay_cells -net_name eco_hold_${delay_cells}_net
+                    -buffer_name ${pass}_hold_$delay_cells -net_name ${pass}_hold_${delay_cells}_net
                 incr delay_cells
                 incr inserted
             }
@@ -215,7 +220,7 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || [llength $loads] <= 8} continue
     insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$net getName]] -load_pins [lrange $loads 7 end] \
-        -buffer_name eco_fanout_$split -net_name eco_fanout_${split}_net
+        -buffer_name ${pass}_fanout_$split -net_name ${pass}_fanout_${split}_net
     incr split
 }
 puts "eco: $split nets split for fanout"
@@ -270,8 +275,8 @@ foreach name [concat [violators -max_slew] [violators -max_capacitance]] {
     } else {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
             -location [load_location $pin $name] \
-            -buffer_name eco_slew_$electrical -net_name eco_slew_${electrical}_net
-        puts "eco: $name gets eco_slew_$electrical"
+            -buffer_name ${pass}_slew_$electrical -net_name ${pass}_slew_${electrical}_net
+        puts "eco: $name gets ${pass}_slew_$electrical"
     }
     incr electrical
 }
@@ -326,20 +331,20 @@ foreach inst $touched {
     }
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/${pass}_congestion.rpt
 global_connect
 
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $flow_dir/${pass}_drc.rpt -verbose 1
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     global_connect
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $flow_dir/${pass}_drc.rpt -verbose 1
     incr antenna_rounds
 }
-check_antennas -report_file $flow_dir/eco_antennas.rpt
+check_antennas -report_file $flow_dir/${pass}_antennas.rpt
 
-write_db $flow_dir/eco.odb
+write_db $::env(ECO_OUTPUT)
 report_scenes "after (global-route estimates on new nets)"
 report_design_area
