@@ -132,6 +132,13 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+# The second pass starts from a database whose guides the first pass's
+# incremental routing left partial, and repair there stopped on a net
+# routed to one of its seven pins (RSZ-0074). So that pass routes every net
+# globally again first. Detailed wires stay as they are.
+if {$pass ne "eco1"} {
+    global_route
+}
 global_route -start_incremental
 
 # Clock pins with slow edges
