@@ -132,13 +132,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-# The second pass starts from a database whose guides the first pass's
-# incremental routing left partial, and repair there stopped on a net
-# routed to one of its seven pins (RSZ-0074). So that pass routes every net
-# globally again first. Detailed wires stay as they are.
-if {$pass ne "eco1"} {
-    global_route
-}
 global_route -start_incremental
 
 # Clock pins with slow edges
@@ -174,7 +167,7 @@ foreach pin [concat [get_pins -hier */CLK] [get_pins -hier */GATE_N] [get_pins -
 set delay_cells 0
 foreach mode {shift capture bist extest func} {
     set_mode $mode
-    if {$mode eq "func"} {
+    if {$mode eq "func" && $pass eq "eco1"} {
         repair_design -slew_margin 10 -cap_margin 10
         repair_timing -setup -setup_margin 0.05 -repair_tns 100
     }
@@ -206,7 +199,13 @@ foreach mode {shift capture bist extest func} {
 }
 
 # Slew and load again, after the delay cells
-repair_design -slew_margin 10 -cap_margin 10
+# The second pass repairs hold only. On the sign-off build its
+# repair_design stopped on a seven-pin net in the MAC whose global route
+# reached one pin (RSZ-0074), even after a fresh global route, so slew and
+# load there are left to the repairs by hand below.
+if {$pass eq "eco1"} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Fanout
 # repair_design leaves the pads' core-side outputs alone. A net with more
