@@ -185,14 +185,18 @@ RM_IHPSG13_1P_512x32_c2_bm_bist              4      416.64 x 191.34     0.319
 RM_IHPSG13_2P_256x32_c2_bm_bist              2      702.83 x 136.97     0.193
 ===========================================  =====  ==================  =========
 
-The standard cells take 446,422 um2 after synthesis and the scan swap
-(3,519 scan flops). With 5% allowed for placement growth, 52% utilization
-asks for (1,261,925 + 1.05 x 446,422) / 0.52 = 3.33 mm2 of core. The south
-macro row (784.5 + 2 x 416.6 um of macros, two 60 um gaps and the 120 um clock
-corridor) sets the width at 1,858.1 um, so the core is 1,858.1 x 1,791.7 um.
-The pad ring adds 180 um of pad, a 70 um bond pad, a 70 um seal-ring offset and
-a 40 um core-ring margin on each side, so the die is 2,583.8 x 2,517.5 um.
-These figures are from the first placement run (runs table).
+The standard cells take 446,564 um2 after synthesis and the scan swap
+(3,519 scan flops). They grow by about a quarter before the end: placement
+repair, the clock tree, 3,268 antenna diodes at the macro pins and the ECO's
+hold cells took the trial build to 559,398 um2, and its core, sized for 5%
+of growth, ended at 54.7% utilization. The outline is now sized for 25%, so
+52% utilization asks for (1,261,925 + 1.25 x 446,564) / 0.52 = 3.50 mm2 of
+core, a square of 1,871.0 x 1,871.1 um. The south macro row (784.5 + 2 x
+416.6 um of macros, two 60 um gaps and the 120 um clock corridor, 1,858.1 um)
+fits inside it. The pad ring adds 180 um of pad, a 70 um bond pad, a 70 um
+seal-ring offset and a 40 um core-ring margin on each side, so the die is
+2,596.8 x 2,596.9 um. The placed and final areas of this outline are in the
+README, from the sign-off build.
 
 Macros stand in two rows at the north edge and two at the south edge. No macro
 is rotated (R0 and MX only), and no macro faces its pins onto another's back.

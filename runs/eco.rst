@@ -32,18 +32,36 @@ repair_design blind to routed nets
     a 300 fF driver. Pins that the timer still shows over their limits are
     now mended by hand, a buffer beside a load pin or a stronger driver.
 
-Results on the trial build, signoff ``--only timing``:
+Hold behind the new clock buffers
+    The pass times the buffers that it adds for clock-pin slew on
+    estimated wires. On the trial build one boundary-register shift path
+    behind such a buffer came out at -0.004 ns in signoff's timing, where
+    the ECO had seen +0.15 ns. A second pass now starts from the first
+    pass's database and a fresh extraction, with a hold margin of 0.05 ns.
 
-==================================  ==============  ==============
-figure                              ECO version 1   ECO version 4
-==================================  ==============  ==============
-setup WNS, all modes, slow          +0.754 ns       +0.788 ns
-hold WNS, all modes                 -2.0905 ns      +0.0003 ns
-clock-pin slew, typical             245 ps          under 150 ps
-parasitics (nets not annotated)     3               1
-electrical, slew items failing      A_DIN[12]       21 macro pins
-==================================  ==============  ==============
+RSZ-0074 in the second pass
+    On the sign-off build the second pass stopped in repair_design: a
+    seven-pin net in the MAC had a global route to one pin only. A fresh
+    global route before the repair did not change that. The second pass
+    now repairs hold only and leaves setup and design repair to the first.
 
-Version 4 still carried the far-placed hold cells and one open trunk net;
-the present version is the one that ``make signoff`` runs, and its figures
-are in the README.
+Results on the trial build, signoff ``--only timing`` (``build/trial``,
+each column a rerun of the ECO on the same routed database):
+
+==================================  ==============  ==============  ==============
+figure                              version 1       version 4       two passes
+==================================  ==============  ==============  ==============
+setup WNS, all modes, slow          +0.754 ns       +0.798 ns       +0.797 ns
+hold WNS, all modes                 -2.0905 ns      -0.0044 ns      +0.066 ns
+clock-pin slew, typical, worst      245 ps          under 150 ps    under 150 ps
+nets without parasitics             3               0               0
+open nets (routing check)           3               0               0
+pins over their slew limit          1               0               0
+==================================  ==============  ==============  ==============
+
+Version 1 had none of the fixes above. In version 4 (one pass, hold cells
+beside macro pins, trunk rerouted) only the -0.004 ns path was left. The
+two-pass column is commit ``4429aae`` without the later change to the
+second pass, which the sign-off build needed. LVS passed on the two-pass
+trial layout (26 of 26 items); its DRC is in the README with the sign-off
+build's.

@@ -9,3 +9,7 @@ route-2,route,0.060,0.000,-0.010,0,0,1818214
 route-3,route,-0.420,-2.000,0.010,0,0,1818615
 route-4,route,-0.310,-0.310,-0.110,0,0,1820034
 route-5,route,-0.300,-0.300,-0.110,0,0,1820034
+operand-channel,place,0.975,0.000,-0.347,0,,
+trial-eco-1,signoff,0.754,0.000,-2.091,0,0,1821322
+trial-eco-4,signoff,0.798,0.000,-0.004,0,0,1831220
+trial-eco-two-pass,signoff,0.797,0.000,0.066,0,0,1831626
