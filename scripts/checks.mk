@@ -71,6 +71,6 @@ $(OWN_OUT)/power-program/power/instances.tsv: $(OWN_DB) signoff/program_power.to
 
 ir-own: $(filter $(OWN_OUT)/%,$(IR_PROGRAM) $(IR_BIST))
 	@mkdir -p $(OWN_OUT)/ir
-	CHECK_DB=$(OWN_DB) CHECK_CORNER=typ_1p20V_25C CHECK_SPEF=$(call own_spef,typ_1p20V_25C) \
+	CHECK_DB=$(OWN_DB) CHECK_CORNER=typ_1p20V_25C CHECK_SPEF=$(call own_spef,typ_1p20V_25C) CHECK_SDC=scripts/ir_clocks.sdc \
 	  IR_PROGRAM=$(IR_PROGRAM) IR_BIST=$(IR_BIST) IR_OUT=$(OWN_OUT)/ir \
 	  $(OWN_OPENROAD) scripts/check_ir.tcl 2>&1 | tee $(OWN_OUT)/ir.log; test $${PIPESTATUS[0]} -eq 0
