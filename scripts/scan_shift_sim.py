@@ -75,7 +75,7 @@ def main():
             flops.append((cell, name))
             if cell.startswith("sg13g2_dfr") and not UNSCANNED.search(bare):
                 plain.append(bare)
-        elif cell.startswith("sg13g2_dl"):
+        elif cell.startswith("sg13g2_dl") and not cell.startswith("sg13g2_dlygate"):
             latches += 1
     scan_count = sum(1 for cell, _ in flops if cell.startswith("sg13g2_sdf"))
     print(f"scan: {args.netlist}: {scan_count} scan flops, {len(flops) - scan_count} others, {latches} latches")
