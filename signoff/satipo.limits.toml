@@ -152,3 +152,9 @@ min = 2048
 [[goal]]
 figure = "bench_program_cycles"
 max = 2400
+
+# outline: 52% core utilization at the frozen RTL's placed cell and macro
+# area (1.830 mm2), with the pad ring, bond pads and seal ring around it
+[[goal]]
+figure = "die_area_um2"
+max = 6780000
