@@ -137,6 +137,26 @@ Every output sees 10 pF and every input is driven by ``sg13g2_buf_4``. The
 16 mA output pad takes 4.7 to 5.7 ns into 10 pF at the slow corner, and the
 input pad 0.2 to 1.4 ns.
 
+``spi_miso`` and ``irq_n`` are the exception on the input side. Up to sixteen
+chips share them, so the line is driven from outside by another chip's
+``sg13g2_IOPadInOut16mA`` through the same 10 pF, not by a ``buf_4``. The
+constraints give these two pad ports an input transition equal to that pad's
+own output transition at 10 pF in its Liberty (pin ``pad``, arc from ``c2p``),
+at the corner being timed.
+
+==========  =============  =============
+corner      rise (ns)      fall (ns)
+==========  =============  =============
+slow        3.760          3.548
+typical     2.455          2.266
+fast        1.736          1.615
+==========  =============  =============
+
+Note that the 16 mA pads' delay tables end at exactly 10 pF. The
+bidirectional pads (``spi_miso``, ``irq_n``) add 0.29 pF of their own pad pin
+and the three-state ``tdo`` pad 0.25 pF, so these three pins carry 10.25 to
+10.29 pF, just past the end of the tables.
+
 ==================  ==========  ========================================================
 port                budget      path
 ==================  ==========  ========================================================

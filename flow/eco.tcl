@@ -156,6 +156,123 @@ foreach pin [concat [get_pins -hier */CLK] [get_pins -hier */GATE_N] [get_pins -
     incr clock_buffers
 }
 
+# Clock skew
+# On extracted parasitics the south quadrants' leaves end about 0.25 ns
+# after the north ones at the slow corner, and the gated words, the macro
+# pins and the port A branch that BIST switches to clk come early. The
+# tree is walked from the clk pad in every mode in which clk reaches the
+# sinks, and each early branch gets a buffer in front of it, as high up as
+# the branch's latest sink allows, until no sink is more than 0.5 ns ahead
+# of the latest one. The own check allows 0.6 ns, and the rest is left for
+# the rerouted nets.
+set skew_window 0.5
+set skew_step 0.14
+set skew_modes {func capture bist extest}
+set clock_pad ""
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+        set clock_pad [[$iterm getInst] getName]
+    }
+}
+if {$clock_pad eq ""} {
+    error "eco: no pad on the clk port"
+}
+
+# Earliest and latest clk sink below each pin of the tree, over the modes
+proc walk_tree {driver} {
+    global sink_arrival subtree children
+    set low 1e9
+    set high -1e9
+    set driver_name [get_full_name $driver]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {![sta::is_clock $load]} continue
+        set range {1e9 -1e9}
+        if {[dict exists $sink_arrival $name]} {
+            set arrival [dict get $sink_arrival $name]
+            set range [list $arrival $arrival]
+        }
+        # clock gates are sinks and tree nodes at once
+        foreach output [get_pins -of_objects [$load instance] -filter "direction == output"] {
+            if {![sta::is_clock $output]} continue
+            lassign [walk_tree $output] below_low below_high
+            set range [list [expr {min([lindex $range 0], $below_low)}] [expr {max([lindex $range 1], $below_high)}]]
+        }
+        if {[dict exists $subtree $name]} {
+            lassign [dict get $subtree $name] old_low old_high
+            set range [list [expr {min($old_low, [lindex $range 0])}] [expr {max($old_high, [lindex $range 1])}]]
+        }
+        dict set subtree $name $range
+        dict lappend children $driver_name $name
+        set low [expr {min($low, [lindex $range 0])}]
+        set high [expr {max($high, [lindex $range 1])}]
+    }
+    return [list $low $high]
+}
+
+proc skew_survey {} {
+    global sink_arrival subtree children skew_modes clock_pad latest earliest
+    set subtree {}
+    set children {}
+    set latest -1e9
+    set earliest 1e9
+    foreach mode $skew_modes {
+        set_mode $mode
+        set sink_arrival {}
+        foreach pin [all_registers -clock_pins] {
+            if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            dict set sink_arrival [get_full_name $pin] $arrival
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
+        }
+        walk_tree [get_pins $clock_pad/p2c]
+    }
+}
+
+# The highest pins below which every sink is early and stays under the
+# latest one when delayed by a step
+proc early_branches {driver target} {
+    global subtree children latest skew_step
+    set found {}
+    if {![dict exists $children $driver]} {
+        return {}
+    }
+    foreach name [lsort -unique [dict get $children $driver]] {
+        lassign [dict get $subtree $name] low high
+        if {$low >= $target} continue
+        if {$high + $skew_step <= $latest} {
+            lappend found $name
+            continue
+        }
+        set pin [sta::find_pin $name]
+        foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+            lappend found {*}[early_branches [get_full_name $output] $target]
+        }
+    }
+    return $found
+}
+
+set skew_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+    skew_survey
+    set target [expr {$latest - $skew_window}]
+    puts [format "eco: clk sinks from %.3f to %.3f ns at the slow corner, skew %.3f ns" $earliest $latest \
+        [expr {$latest - $earliest}]]
+    set branches [lsort -unique [early_branches $clock_pad/p2c $target]]
+    puts "eco: skew round $round, [llength $branches] early branches"
+    if {![llength $branches]} break
+    foreach name $branches {
+        set pin [sta::find_pin $name]
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+            -location [load_location $pin $name] \
+            -buffer_name ${pass}_skew_$skew_buffers -net_name ${pass}_skew_${skew_buffers}_net
+        puts [format "eco: %s_skew_%d ahead of %s, sinks from %.3f to %.3f ns" $pass $skew_buffers $name {*}[dict get $subtree $name]]
+        incr skew_buffers
+    }
+}
+puts "eco: $skew_buffers skew buffers"
+
 # Repair, mode by mode
 # Each mode is made current in turn for its hold repair, and func comes
 # last with the setup repair. Endpoints that repair_timing leaves under

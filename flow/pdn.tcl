@@ -127,12 +127,59 @@ proc area {box} {
     return [expr {double($x1 - $x0) * ($y1 - $y0)}]
 }
 
+# TopVia2 arrays that pdngen already drew on a net
+proc top_vias {net} {
+    global top_via
+    set found {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            set shapes [expr {$via ne "NULL" ? [$via getBoxes] : [[$sbox getTechVia] getBoxes]}]
+            foreach shape $shapes {
+                if {[$shape getTechLayer] eq $top_via} {
+                    lappend found [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                    break
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Where a strap crosses the ring, pdngen has often drawn its own array
+# already, under a mesh strap that runs into the ring. Our arrays are cut
+# along the crossing to keep 1.1 um clear of those, since overlapping cuts
+# break TV2.a and TV2.b.
 proc add_vias {swire box} {
+    global micron
     lassign $box x0 y0 x1 y1
     if {$x1 <= $x0 || $y1 <= $y0} return
-    set via [via_array [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
-    if {$via ne ""} {
-        odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    set along [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set gap [expr {round(1.1 * $micron)}]
+    set pieces [list [list [lindex $box $along] [lindex $box [expr {$along + 2}]]]]
+    foreach drawn [top_vias [$swire getNet]] {
+        lassign [overlap $drawn [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]] a0 b0 a1 b1
+        if {$a1 <= $a0 || $b1 <= $b0} continue
+        set cut_low [expr {[lindex $drawn $along] - $gap}]
+        set cut_high [expr {[lindex $drawn [expr {$along + 2}]] + $gap}]
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece low high
+            if {$cut_low > $low} {lappend kept [list $low [expr {min($high, $cut_low)}]]}
+            if {$cut_high < $high} {lappend kept [list [expr {max($low, $cut_high)}] $high]}
+        }
+        set pieces $kept
+    }
+    foreach piece $pieces {
+        lassign $piece low high
+        set part [lreplace $box $along $along $low]
+        set part [lreplace $part [expr {$along + 2}] [expr {$along + 2}] $high]
+        lassign $part px0 py0 px1 py1
+        set via [via_array [expr {$px1 - $px0}] [expr {$py1 - $py0}]]
+        if {$via ne ""} {
+            odb::dbSBox_create $swire $via [expr {($px0 + $px1) / 2}] [expr {($py0 + $py1) / 2}] STRIPE
+        }
     }
 }
 
