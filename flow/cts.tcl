@@ -205,6 +205,11 @@ foreach iterm $clk_loads {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set quadrant [expr {$y < $centre_y ? "s" : "n"}][expr {$x < $centre_x ? "w" : "e"}]
+    set stitched [odb::dbStringProperty_find $inst scan_quadrant]
+    if {$stitched ne "NULL"} {
+        regexp {^(south|north)(west|east)$} [$stitched getValue] -> north_south east_west
+        set quadrant [string index $north_south 0][string index $east_west 0]
+    }
     $iterm disconnect
     $iterm connect [$block findNet clk_tap_${quadrant}_out]
 }

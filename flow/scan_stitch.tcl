@@ -90,6 +90,12 @@ proc clock_source {net} {
             if {[string match sg13g2_inv* $master]} {
                 set inverted [expr {!$inverted}]
             }
+            # The tree hangs every clock gate on one net of its own that
+            # leaves the trunk ahead of the centre, so gated registers are
+            # a branch apart from the quadrants.
+            if {[regexp {^sg13g2_(s?lgcp)} $master] && $branch eq ""} {
+                set branch clk_gates
+            }
         }
     }
     set clock_sources($name) [list [lsort -unique $roots] $branch $inverted]
@@ -176,6 +182,9 @@ foreach inst $scan_registers {
     }
     set quadrant [expr {$y < $center_y ? "south" : "north"}][expr {$x < $center_x ? "west" : "east"}]
     set item [list $inst $x $y $branch $quadrant]
+    # The tree takes each register to the tap of the quadrant it was
+    # stitched in, although legalization may move it across the midline.
+    odb::dbStringProperty_create $inst scan_quadrant $quadrant
     if {$x < $center_x} {
         lappend west $item
     } else {
@@ -409,6 +418,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
                     $cell setLocation {*}[$previous_inst getLocation]
                     $cell setPlacementStatus PLACED
                 }
+                odb::dbStringProperty_create $latch scan_quadrant $previous_quadrant
                 lappend order_lines "$i $position lockup $name $previous_key"
                 set previous $output
                 incr lockups

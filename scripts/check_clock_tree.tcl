@@ -1,4 +1,4 @@
-# Core clock tree: insertion delay and skew over every clk sink, and clock-path slew where the SDC limits it
+# Core clock tree: insertion delay, skew and clock-path slew over the clk sinks, and the lockup latches of the scan chains
 
 set env(CHECK_NAME) clock-tree
 set max_insertion 3.5
@@ -21,24 +21,52 @@ proc set_max_transition {args} {
 source [file join [file dirname [info script]] check_session.tcl]
 set failures 0
 
-# Arrival of a clock's rising source edge at a pin, in ns. The clock may
-# reach the pin inverted, so both transitions at the pin are searched.
-proc rise_latency {pin clock} {
-    set latest ""
+# Arrival of clk's rising source edge at a pin, in ns, with the pins of its
+# path from the port, sink first. The clock may reach the pin inverted, so
+# both transitions at the pin are searched. Side max gives the late arrival.
+proc clock_path {pin side} {
+    set found ""
     set vertex [lindex [$pin vertices] 0]
     foreach transition {rise fall} {
-        set paths [$vertex path_iterator $transition max]
+        set paths [$vertex path_iterator $transition $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {![regexp {\S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+            if {![regexp {\S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne "clk"} continue
             set time [expr {[$path arrival] * 1e9}]
-            if {$latest eq "" || $time > $latest} {
-                set latest $time
+            if {$found eq "" || ($side eq "max" ? $time > [lindex $found 0] : $time < [lindex $found 0])} {
+                set found [list $time [$path pins]]
             }
         }
         $paths finish
     }
-    return $latest
+    return $found
+}
+
+# Branches
+# The top of the tree (root, trunk, centre, H-tree, taps, gate buffer) is
+# built by hand, and the tree builder balances each subtree below it on its
+# own. A pin's branch is therefore the first cell above it that is neither a
+# clock gate nor a buffer with the source type TIMING, which is what tree
+# synthesis, repair and ECOs leave on the cells they insert.
+proc branch_of {pins} {
+    global branch_cells
+    foreach pin [lrange $pins 1 end] {
+        if {[$pin is_top_level_port]} {
+            return [get_full_name $pin]
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {![info exists branch_cells($name)]} {
+            set db_inst [sta::sta_to_db_inst $inst]
+            set inserted [expr {[$db_inst getSourceType] eq "TIMING"}]
+            set gate [regexp {^sg13g2_s?lgcp_} [[$db_inst getMaster] getName]]
+            set branch_cells($name) [expr {!$inserted && !$gate}]
+        }
+        if {$branch_cells($name)} {
+            return $name
+        }
+    }
+    return ""
 }
 
 proc judge {ok judged} {
@@ -66,7 +94,7 @@ foreach iterm [[$block findNet clk] getITerms] {
 if {$pad_pin eq ""} {
     fail_to_run $check_name "no pad on the clk port"
 }
-set pad_arrival [rise_latency $pad_pin clk]
+set pad_arrival [lindex [clock_path $pad_pin max] 0]
 if {$pad_arrival eq ""} {
     fail_to_run $check_name "clk does not reach its own pad pin [get_full_name $pad_pin]"
 }
@@ -78,9 +106,13 @@ if {$pad_arrival eq ""} {
 # must be among them, and port A of the two-port buffers too wherever the
 # mode switches it to clk.
 set sinks {}
+set others {}
 foreach pin [all_registers -clock_pins] {
-    if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {"clk" in $clocks} {
         lappend sinks $pin
+    } elseif {"tck" ni $clocks} {
+        lappend others [get_full_name $pin]
     }
 }
 set required {}
@@ -100,22 +132,38 @@ set sink_names [lmap pin $sinks {get_full_name $pin}]
 set absent [lmap name $required {if {$name in $sink_names} continue; set name}]
 puts "[judge [expr {[llength $required] >= 11 && ![llength $absent]}] 1] macro_sinks   [llength $required] macro clock pins among [llength $sinks] clk sinks, missing: {$absent}"
 
-# Insertion delay and skew
+# With test_mode high the test clock mux hands the bclk branch to clk, so
+# every register off tck must then be a clk sink.
+if {$mode in {shift capture}} {
+    if {[llength $others]} {
+        puts "[judge 0 1] test_clock    [llength $others] registers off tck without clk: [lrange $others 0 4]"
+    } else {
+        puts "[judge 1 1] test_clock    every register off tck is a clk sink"
+    }
+}
+
+# Insertion delay, skew and branches
 set latest ""
 set earliest ""
 set unreached {}
+set branch_count [dict create]
 foreach pin $sinks {
-    set arrival [rise_latency $pin clk]
+    set name [get_full_name $pin]
+    lassign [clock_path $pin max] arrival pins
     if {$arrival eq ""} {
-        lappend unreached [get_full_name $pin]
+        lappend unreached $name
         continue
     }
+    set sink_late($name) $arrival
+    set sink_pins($name) $pins
+    set sink_branch($name) [branch_of $pins]
+    dict incr branch_count $sink_branch($name)
     set insertion [expr {$arrival - $pad_arrival}]
     if {$latest eq "" || $insertion > [lindex $latest 0]} {
-        set latest [list $insertion [get_full_name $pin]]
+        set latest [list $insertion $name]
     }
     if {$earliest eq "" || $insertion < [lindex $earliest 0]} {
-        set earliest [list $insertion [get_full_name $pin]]
+        set earliest [list $insertion $name]
     }
 }
 if {$latest eq "" || [llength $unreached]} {
@@ -123,15 +171,15 @@ if {$latest eq "" || [llength $unreached]} {
 }
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 
-# With test_mode high (shift, capture) the clk pad also feeds the bclk
-# branch through the test clock mux. That branch is balanced against the
-# core tree by lockup latches and hold repair, so insertion and skew are
-# only reported there.
-set judged [expr {$mode in {func bist extest}}]
+# The targets hold in every mode but shift, where the chains cross branches
+# through lockup latches and are judged step by step below.
+set judged [expr {$mode ne "shift"}]
 puts [format "%-4s insertion      %.3f ns (%.1f at most) at %s" [judge [expr {[lindex $latest 0] <= $max_insertion}] $judged] \
     [lindex $latest 0] $max_insertion [lindex $latest 1]]
 puts [format "%-4s skew           %.3f ns (%.1f at most), earliest %.3f ns at %s" [judge [expr {$skew <= $max_skew}] $judged] \
     $skew $max_skew [lindex $earliest 0] [lindex $earliest 1]]
+set counts [lmap {branch count} [lsort -stride 2 -index 1 -integer -decreasing $branch_count] {format "%s %d" $branch $count}]
+puts "INFO branches       [dict size $branch_count]: [join $counts {, }]"
 
 # Clock-path slew
 # A pin belongs to a clock's tree when that clock propagates through it,
@@ -165,6 +213,197 @@ if {![llength $clock_path_limits]} {
         puts [format "%-4s clock_slew     %s: %d tree pins, %d over %.3f ns, worst %.3f ns at %s" \
             [judge [expr {$counted > 0 && [llength $over] == 0}] 1] $clocks $counted [llength $over] $limit [lindex $worst 0] [lindex $worst 1]]
     }
+}
+
+if {$mode ne "shift"} {
+    if {$failures} {
+        puts "clock-tree $mode $corner: $failures failed"
+        exit 1
+    }
+    puts "clock-tree $mode $corner: all passed"
+    exit 0
+}
+
+# Scan steps
+# Each scan flop's SCD is followed back through buffers, inverters, delay
+# cells and lockup latches (sg13g2_dllrq) to the flop that launches into it.
+# A walk that ends on any other cell has reached the head of a chain.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc scan_source {inst} {
+    set latches {}
+    set net [[$inst findITerm SCD] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return [list "" $latches]
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match sg13g2_dllrq* $master]} {
+            lappend latches $cell
+            set net [[$cell findITerm D] getNet]
+        } elseif {[$cell findITerm CLK] ne "NULL" && [$cell findITerm Q] ne "NULL"} {
+            return [list $cell $latches]
+        } else {
+            return [list $cell $latches head]
+        }
+    }
+    return [list "" $latches]
+}
+
+proc clock_pin_name {inst pin} {
+    return [string map {\\ {}} [$inst getName]]/$pin
+}
+
+# Timer arc values of a pin's outgoing edges of one role, in ns
+proc arc_value {pin role target pick} {
+    set values {}
+    set vertex [lindex [$pin vertices] 0]
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne $role} continue
+        if {$target ne "" && [get_full_name [$edge to_pin]] ne $target} continue
+        foreach arc [$edge timing_arcs] {
+            lappend values {*}[$edge arc_delays $arc]
+        }
+    }
+    $edges finish
+    if {![llength $values]} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::$pick {*}$values] * 1e9}]
+}
+
+proc early_arrival {pin} {
+    global early
+    set name [get_full_name $pin]
+    if {![info exists early($name)]} {
+        set early($name) [lindex [clock_path $pin min] 0]
+    }
+    return $early($name)
+}
+
+proc late_arrival {pin} {
+    global late
+    set name [get_full_name $pin]
+    if {![info exists late($name)]} {
+        set late($name) [lindex [clock_path $pin max] 0]
+    }
+    return $late($name)
+}
+
+# Crossing steps
+# A step crosses when its flops sit on different branches, or when the
+# capture clock can come later than the launch clock by more than a bare
+# wire stands. That hold margin is the launching flop's fastest clock-to-Q
+# less the hold time of the capturing SCD pin, as the timer has them at the
+# corner. The skew is the late capture arrival less the early launch
+# arrival, without the pessimism of their common path, and hold-repair delay
+# cells earn no credit. A lockup counts only when its gate is on the
+# launching branch, so that it closes before the new bit arrives.
+set steps 0
+set heads {}
+set crossing 0
+set covered 0
+set by_skew 0
+set spare 0
+set missing {}
+set misplaced {}
+set worst_inside ""
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    lassign [scan_source $inst] launch latches head
+    if {$launch eq "" || $head ne ""} {
+        lappend heads [expr {$launch eq "" ? "undriven" : [[$launch getMaster] getName]}]
+        continue
+    }
+    incr steps
+    set launch_name [clock_pin_name $launch CLK]
+    set capture_name [clock_pin_name $inst CLK]
+    if {![info exists sink_branch($launch_name)] || ![info exists sink_branch($capture_name)]} {
+        fail_to_run $check_name "scan step $launch_name -> $capture_name is not clocked by clk"
+    }
+    set launch_branch $sink_branch($launch_name)
+    set capture_branch $sink_branch($capture_name)
+
+    # Skew against the margin
+    set launch_pins [lreverse $sink_pins($launch_name)]
+    set capture_pins [lreverse $sink_pins($capture_name)]
+    set common ""
+    foreach one $launch_pins other $capture_pins {
+        if {$one ne $other} break
+        set common $one
+    }
+    set pessimism [expr {[late_arrival $common] - [early_arrival $common]}]
+    set launch_pin [lindex $launch_pins end]
+    set capture_pin [lindex $capture_pins end]
+    set step_skew [expr {$sink_late($capture_name) - [early_arrival $launch_pin] - $pessimism}]
+    set clock_to_q [arc_value $launch_pin "Reg Clk to Q" "" min]
+    set hold [arc_value $capture_pin hold [string range $capture_name 0 end-4]/SCD max]
+    if {$clock_to_q eq "" || $hold eq ""} {
+        fail_to_run $check_name "no clock-to-Q or SCD hold arc on the step $launch_name -> $capture_name"
+    }
+    set margin [expr {$clock_to_q - $hold}]
+    set step [format "%s -> %s, branches %s / %s, skew %.3f ns, margin %.3f ns" \
+        [string range $launch_name 0 end-4] [string range $capture_name 0 end-4] $launch_branch $capture_branch $step_skew $margin]
+
+    set apart [expr {$launch_branch ne $capture_branch}]
+    if {!$apart && ($worst_inside eq "" || $step_skew - $margin > [lindex $worst_inside 0])} {
+        set worst_inside [list [expr {$step_skew - $margin}] $step]
+    }
+    if {!$apart && $step_skew <= $margin} {
+        if {[llength $latches]} {
+            incr spare
+        }
+        continue
+    }
+    incr crossing
+    if {!$apart} {
+        incr by_skew
+    }
+    if {![llength $latches]} {
+        lappend missing $step
+        continue
+    }
+    set latch [lindex $latches end]
+    set gate_name [clock_pin_name $latch GATE_N]
+    if {![info exists sink_branch($gate_name)] || $sink_branch($gate_name) ne $launch_branch} {
+        lappend misplaced "[$latch getName] on [expr {[info exists sink_branch($gate_name)] ? $sink_branch($gate_name) : "no clk branch"}]: $step"
+        continue
+    }
+    incr covered
+}
+if {!$steps} {
+    fail_to_run $check_name "no scan step found from any SCD pin"
+}
+set head_count [dict create]
+foreach kind $heads {
+    dict incr head_count $kind
+}
+set head_kinds [lmap {kind count} $head_count {format "%d %s" $count $kind}]
+puts "INFO scan_steps     $steps steps on [llength $heads] chains (heads: [join $head_kinds {, }])"
+puts [format "%-4s lockups        %d steps cross (%d between branches, %d by skew), %d with a lockup, %d without, %d on the wrong branch; %d lockups on steps that need none" \
+    [judge [expr {![llength $missing] && ![llength $misplaced]}] 1] $crossing [expr {$crossing - $by_skew}] $by_skew $covered \
+    [llength $missing] [llength $misplaced] $spare]
+if {$worst_inside ne ""} {
+    puts [format "INFO step_skew      worst step within a branch %.3f ns over its margin: %s" {*}$worst_inside]
+}
+foreach step $missing {
+    puts "no lockup: $step"
+}
+foreach step $misplaced {
+    puts "lockup off the launching branch: $step"
 }
 
 if {$failures} {

@@ -22,7 +22,7 @@ own_spef = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/$(1).spef)
 
 .PHONY: own-checks clock-tree tm2-spacing ir-own chip tdm-out-valid signal-layers
 
-own-checks: chip signal-layers tm2-spacing clock-tree tdm-out-valid ir-own
+own-checks: chip signal-layers tm2-spacing clock-tree clock-tree-case tdm-out-valid ir-own
 
 # Every mode and corner runs, and the target fails if any of them failed.
 clock-tree:
@@ -33,6 +33,22 @@ clock-tree:
 	    $(OWN_OPENROAD) scripts/check_clock_tree.tcl > $(OWN_OUT)/clock-tree/$$mode.$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|INFO|N/A|session|clock-tree)' $(OWN_OUT)/clock-tree/$$mode.$$corner.log; \
 	done; done; exit $$failed
+
+# Bad case: one lockup latch taken out of its chain. The target passes only
+# when the check fails in shift and names that very step.
+.PHONY: clock-tree-case
+CLOCK_TREE_CASE = $(OWN_OUT)/clock-tree-case
+CLOCK_TREE_CASE_CORNER ?= typ_1p20V_25C
+clock-tree-case:
+	@mkdir -p $(CLOCK_TREE_CASE)
+	CHECK_DB=$(OWN_DB) CASE_DB=$(CLOCK_TREE_CASE)/dropped.odb CASE_EXPECT=$(CLOCK_TREE_CASE)/expected.txt \
+	  $(OWN_OPENROAD) tests/cases/clock_tree/drop_lockup.tcl 2>&1 | tee $(CLOCK_TREE_CASE)/drop.log; test $${PIPESTATUS[0]} -eq 0
+	@if CHECK_DB=$(CLOCK_TREE_CASE)/dropped.odb CHECK_MODE=shift CHECK_CORNER=$(CLOCK_TREE_CASE_CORNER) CHECK_SPEF=$(call own_spef,$(CLOCK_TREE_CASE_CORNER)) \
+	  $(OWN_OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_TREE_CASE)/shift.log 2>&1; then \
+	  echo "clock-tree-case: the check passed without the lockup"; exit 1; fi; \
+	grep -E '^(FAIL|clock-tree)' $(CLOCK_TREE_CASE)/shift.log; \
+	grep -F -f $(CLOCK_TREE_CASE)/expected.txt $(CLOCK_TREE_CASE)/shift.log || { echo "clock-tree-case: the check failed but did not name the step"; exit 1; }; \
+	echo "clock-tree-case: the check failed on the missing lockup, as it must"
 
 tdm-out-valid:
 	@mkdir -p $(OWN_OUT)/tdm-out-valid
