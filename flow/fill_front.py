@@ -36,12 +36,22 @@ if seal.is_empty():
 # Small layout for the kit's macro
 # It holds only the seal ring and the mask, so the kit's fill never
 # flattens the cells, which took it over half an hour on the whole die.
+# The ring goes in on every layer. With its outline (39/0) alone, the macro
+# could not see the ring's Activ, pSD and Cont and placed fill up to 0.4 um
+# from them against the 1.1 um of GFil.d.
 work_dir = pathlib.Path(work)
 work_dir.mkdir(parents=True, exist_ok=True)
 mask_layout = pya.Layout()
 mask_layout.dbu = dbu
 mask_top = mask_layout.create_cell(top.name)
-mask_top.shapes(mask_layout.layer(*EDGE_SEAL)).insert(seal)
+for inst in top.each_inst():
+    if inst.cell.name != "sealring":
+        continue
+    for layer in layout.layer_indexes():
+        ring = pya.Region(inst.cell.begin_shapes_rec(layer)).transformed(inst.cplx_trans)
+        mask_top.shapes(mask_layout.layer(layout.get_info(layer))).insert(ring)
+if mask_top.shapes(mask_layout.layer(*EDGE_SEAL)).is_empty():
+    raise RuntimeError("fill_front: the seal ring is not a cell named sealring")
 for layer in NO_FILL:
     mask_top.shapes(mask_layout.layer(*layer)).insert(keep_out)
 mask_file = work_dir / "fill_mask.gds"
