@@ -134,6 +134,17 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
+# Routes of the routed nets
+# A session that starts from a routed database has no global routes in the
+# router, and global_route routes none of the nets that have wires. Once
+# repair_timing finds no unrouted net, it has the resizer build its trees
+# from those routes, and repair_design stops on the first net whose driver
+# shares a gcell with only some of its loads (RSZ-0074). grt::have_routes
+# loads the database's guides into the router, and fails without them.
+if {![grt::have_routes]} {
+    error "eco: no global route guides in $::env(ECO_INPUT)"
+}
+
 # Clock pins with slow edges
 # A few leaf nets of the tree span a capture row or a stretch of the pad
 # ring, and their far sinks see up to 0.25 ns of slew at the typical corner,
@@ -184,6 +195,10 @@ proc walk_tree {driver} {
     set low 1e9
     set high -1e9
     set driver_name [get_full_name $driver]
+    # the tree's dummy loads drive nothing
+    if {[$driver net] eq "NULL"} {
+        return [list $low $high]
+    }
     foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
         set name [get_full_name $load]
         if {![sta::is_clock $load]} continue
@@ -316,13 +331,7 @@ foreach mode {shift capture bist extest func} {
 }
 
 # Slew and load again, after the delay cells
-# The second pass repairs hold only. On the sign-off build its
-# repair_design stopped on a seven-pin net in the MAC whose global route
-# reached one pin (RSZ-0074), even after a fresh global route, so slew and
-# load there are left to the repairs by hand below.
-if {$pass eq "eco1"} {
-    repair_design -slew_margin 10 -cap_margin 10
-}
+repair_design -slew_margin 10 -cap_margin 10
 
 # Fanout
 # repair_design leaves the pads' core-side outputs alone. A net with more
@@ -349,8 +358,8 @@ foreach net [$block getNets] {
 puts "eco: $split nets split for fanout"
 
 # Slew and load by hand
-# With extracted parasitics loaded, repair_design works from wire-load
-# models (EST-0027) and passes over long routed nets, such as a hold
+# With extracted parasitics loaded and new nets unrouted, repair_design
+# works from wire-load models (EST-0027) and passes over long routed nets, such as a hold
 # delay cell that drives a macro input across the pin channel. A load pin
 # whose slew is over its limit gets a buffer beside it, and a driver over
 # its load limit the next stronger cell of its kind. Pads keep their own.

@@ -40,10 +40,33 @@ Hold behind the new clock buffers
     pass's database and a fresh extraction, with a hold margin of 0.05 ns.
 
 RSZ-0074 in the second pass
-    On the sign-off build the second pass stopped in repair_design: a
-    seven-pin net in the MAC had a global route to one pin only. A fresh
-    global route before the repair did not change that. The second pass
-    now repairs hold only and leaves setup and design repair to the first.
+    On the sign-off build the second pass stopped in repair_design on
+    ``u_core/u_mac/u_accumulator/net11419`` (``place11420/X`` and seven
+    ``nand2b`` loads)::
+
+        [ERROR RSZ-0074] Failed to build tree from global routes for pin
+        'u_core/u_mac/u_accumulator/place11420/X' and net
+        'u_core/u_mac/u_accumulator/net11419' at grid (896400, 1242000):
+        found route to 1 pins, expected 7
+
+    The first pass had not damaged that net. Its pins, cells and 14 guides
+    are the same in the routed database and both ECO databases, and the
+    same repair on the routing stage's own database stops on the same net.
+    The cause is the session. ``global_route -start_incremental`` on a
+    routed database loads no guides, and a plain ``global_route`` skips
+    every net with wires (``GRT-0014 Routed nets: 0``). repair_timing
+    switches the resizer to routed parasitics once it finds the design
+    fully routed, and repair_design then builds its trees from the empty
+    routes. Nets whose driver shares a gcell with only some of its loads
+    fail. The first pass escaped because its clock-pin buffers leave new
+    unrouted nets before repair_timing runs, while the sign-off build's
+    second pass added none. The pass now loads the database's guides into
+    the router right after ``-start_incremental`` (``grt::have_routes``,
+    which fails the run without guides), and both passes run design repair
+    again. On the sign-off build's first-pass database the second pass
+    then ran to the end (``Inserted 2 buffers in 7 nets``, the fanout of 12
+    at ``u_core/fanout17495/X`` repaired, detailed route with no marker).
+    Setup repair stays in the first pass only.
 
 Results on the trial build, signoff ``--only timing`` (``build/trial``,
 each column a rerun of the ECO on the same routed database):
