@@ -225,18 +225,43 @@ proc walk_tree {driver} {
     return [list $low $high]
 }
 
+# Late arrival of the rising clk edge at a pin in one scene, or nothing.
+# Pin properties merge every scene of the session, which hides that BIST
+# switches port A of the audio buffers from bclk to clk, so the search's
+# own paths are read by their tags.
+proc clk_arrival {pin scene} {
+    set latest ""
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_scene clock]} continue
+            if {$path_scene ne $scene || $clock ne "clk"} continue
+            set time [expr {[$path arrival] * 1e9}]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
 proc skew_survey {} {
     global sink_arrival subtree children skew_modes clock_pad latest earliest
     set subtree {}
     set children {}
     set latest -1e9
     set earliest 1e9
+    set sinks [all_registers -clock_pins]
+    # a full search, so that the paths below are up to date
+    report_checks -path_delay max -format end -group_path_count 1 > [file join $::flow_dir eco report.txt]
     foreach mode $skew_modes {
-        set_mode $mode
         set sink_arrival {}
-        foreach pin [all_registers -clock_pins] {
-            if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-            set arrival [get_property $pin arrival_max_rise]
+        foreach pin $sinks {
+            set arrival [clk_arrival $pin ${mode}_slow]
+            if {$arrival eq ""} continue
             dict set sink_arrival [get_full_name $pin] $arrival
             set latest [expr {max($latest, $arrival)}]
             set earliest [expr {min($earliest, $arrival)}]
