@@ -16,6 +16,7 @@ include flow/backend.mk
 include tests/checks.mk
 include tests/scan.mk
 include scripts/checks.mk
+include flow/views.mk
 
 # function checks on the RTL
 bench:
