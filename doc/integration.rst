@@ -32,70 +32,66 @@ south sides. The pad instances are named ``u_pad_<side>_<pin>`` (for example
 side   order  pin or supply   kit cell                    bond pad centre (um)  BSDL pad
 =====  =====  ==============  ==========================  ====================  ========
 west   1      ``clk``         ``sg13g2_IOPadIn``          105, 415              W1
-west   2      ``tdm_bclk``    ``sg13g2_IOPadIn``          105, 550              W3
-west   3      ``tdm_fsync``   ``sg13g2_IOPadIn``          105, 685              W4
-west   4      ``tdm_in[0]``   ``sg13g2_IOPadIn``          105, 820              W5
-west   5      ``tdm_in[1]``   ``sg13g2_IOPadIn``          105, 955              W6
-west   6      ``tdm_in[2]``   ``sg13g2_IOPadIn``          105, 1090             W7
-west   7      ``tdm_in[3]``   ``sg13g2_IOPadIn``          105, 1225             W8
-west   8      ``tdm_in[4]``   ``sg13g2_IOPadIn``          105, 1360             W11
-west   9      ``tdm_in[5]``   ``sg13g2_IOPadIn``          105, 1495             W12
-west   10     ``tdm_in[6]``   ``sg13g2_IOPadIn``          105, 1630             W13
-west   11     ``tdm_in[7]``   ``sg13g2_IOPadIn``          105, 1765             W14
-west   12     VDD             ``sg13g2_IOPadVdd``         105, 1900             W9
-west   13     VSS             ``sg13g2_IOPadVss``         105, 2035             W10
-west   14     IOVSS           ``sg13g2_IOPadIOVss``       105, 2170             W2
-south  1      ``tck``         ``sg13g2_IOPadIn``          415, 105              S4
-south  2      ``tms``         ``sg13g2_IOPadIn``          550, 105              S5
-south  3      ``tdi``         ``sg13g2_IOPadIn``          685, 105              S6
-south  4      ``trst_n``      ``sg13g2_IOPadIn``          820, 105              S3
-south  5      ``tdo``         ``sg13g2_IOPadTriOut16mA``  955, 105              S7
-south  6      IOVDD           ``sg13g2_IOPadIOVdd``       1090, 105             S8
-south  7      VSS             ``sg13g2_IOPadVss``         1225, 105             S2
-south  8      VDD             ``sg13g2_IOPadVdd``         1360, 105             S1
+west   2      ``tdm_bclk``    ``sg13g2_IOPadIn``          105, 550              W2
+west   3      ``tdm_fsync``   ``sg13g2_IOPadIn``          105, 685              W3
+west   4      ``tdm_in[0]``   ``sg13g2_IOPadIn``          105, 820              W4
+west   5      ``tdm_in[1]``   ``sg13g2_IOPadIn``          105, 955              W5
+west   6      ``tdm_in[2]``   ``sg13g2_IOPadIn``          105, 1090             W6
+west   7      ``tdm_in[3]``   ``sg13g2_IOPadIn``          105, 1225             W7
+west   8      ``tdm_in[4]``   ``sg13g2_IOPadIn``          105, 1360             W8
+west   9      ``tdm_in[5]``   ``sg13g2_IOPadIn``          105, 1495             W9
+west   10     ``tdm_in[6]``   ``sg13g2_IOPadIn``          105, 1630             W10
+west   11     ``tdm_in[7]``   ``sg13g2_IOPadIn``          105, 1765             W11
+west   12     VDD             ``sg13g2_IOPadVdd``         105, 1900             W12
+west   13     VSS             ``sg13g2_IOPadVss``         105, 2035             W13
+west   14     IOVSS           ``sg13g2_IOPadIOVss``       105, 2170             W14
+south  1      ``tck``         ``sg13g2_IOPadIn``          415, 105              S1
+south  2      ``tms``         ``sg13g2_IOPadIn``          550, 105              S2
+south  3      ``tdi``         ``sg13g2_IOPadIn``          685, 105              S3
+south  4      ``trst_n``      ``sg13g2_IOPadIn``          820, 105              S4
+south  5      ``tdo``         ``sg13g2_IOPadTriOut16mA``  955, 105              S5
+south  6      IOVDD           ``sg13g2_IOPadIOVdd``       1090, 105             S6
+south  7      VSS             ``sg13g2_IOPadVss``         1225, 105             S7
+south  8      VDD             ``sg13g2_IOPadVdd``         1360, 105             S8
 south  9      IOVSS           ``sg13g2_IOPadIOVss``       1495, 105             S9
 south  10     ``rst_n``       ``sg13g2_IOPadIn``          1630, 105             S10
-south  11     VDD             ``sg13g2_IOPadVdd``         1765, 105             S13
-south  12     VSS             ``sg13g2_IOPadVss``         1900, 105             S14
-south  13     IOVDD           ``sg13g2_IOPadIOVdd``       2035, 105             S11
-south  14     IOVSS           ``sg13g2_IOPadIOVss``       2170, 105             S12
-east   1      VDD             ``sg13g2_IOPadVdd``         2491, 415             E7
-east   2      IOVSS           ``sg13g2_IOPadIOVss``       2491, 550             E4
-east   3      ``tdm_out[0]``  ``sg13g2_IOPadOut16mA``     2491, 685             E2
-east   4      ``tdm_out[1]``  ``sg13g2_IOPadOut16mA``     2491, 820             E3
-east   5      IOVDD           ``sg13g2_IOPadIOVdd``       2491, 955             E1
-east   6      ``tdm_out[2]``  ``sg13g2_IOPadOut16mA``     2491, 1090            E5
-east   7      ``tdm_out[3]``  ``sg13g2_IOPadOut16mA``     2491, 1225            E6
-east   8      IOVSS           ``sg13g2_IOPadIOVss``       2491, 1360            E14
+south  11     VDD             ``sg13g2_IOPadVdd``         1765, 105             S11
+south  12     VSS             ``sg13g2_IOPadVss``         1900, 105             S12
+south  13     IOVDD           ``sg13g2_IOPadIOVdd``       2035, 105             S13
+south  14     IOVSS           ``sg13g2_IOPadIOVss``       2170, 105             S14
+east   1      VDD             ``sg13g2_IOPadVdd``         2491, 415             E1
+east   2      IOVSS           ``sg13g2_IOPadIOVss``       2491, 550             E2
+east   3      ``tdm_out[0]``  ``sg13g2_IOPadOut16mA``     2491, 685             E3
+east   4      ``tdm_out[1]``  ``sg13g2_IOPadOut16mA``     2491, 820             E4
+east   5      IOVDD           ``sg13g2_IOPadIOVdd``       2491, 955             E5
+east   6      ``tdm_out[2]``  ``sg13g2_IOPadOut16mA``     2491, 1090            E6
+east   7      ``tdm_out[3]``  ``sg13g2_IOPadOut16mA``     2491, 1225            E7
+east   8      IOVSS           ``sg13g2_IOPadIOVss``       2491, 1360            E8
 east   9      ``tdm_out[4]``  ``sg13g2_IOPadOut16mA``     2491, 1495            E9
 east   10     ``tdm_out[5]``  ``sg13g2_IOPadOut16mA``     2491, 1630            E10
 east   11     IOVDD           ``sg13g2_IOPadIOVdd``       2491, 1765            E11
 east   12     ``tdm_out[6]``  ``sg13g2_IOPadOut16mA``     2491, 1900            E12
 east   13     ``tdm_out[7]``  ``sg13g2_IOPadOut16mA``     2491, 2035            E13
-east   14     VSS             ``sg13g2_IOPadVss``         2491, 2170            E8
+east   14     VSS             ``sg13g2_IOPadVss``         2491, 2170            E14
 north  1      ``test_mode``   ``sg13g2_IOPadIn``          415, 2491             N1
 north  2      ``scan_en``     ``sg13g2_IOPadIn``          550, 2491             N2
 north  3      VDD             ``sg13g2_IOPadVdd``         685, 2491             N3
 north  4      VSS             ``sg13g2_IOPadVss``         820, 2491             N4
 north  5      IOVDD           ``sg13g2_IOPadIOVdd``       955, 2491             N5
-north  6      IOVSS           ``sg13g2_IOPadIOVss``       1090, 2491            N9
-north  7      VDD             ``sg13g2_IOPadVdd``         1225, 2491            N13
-north  8      ``spi_sclk``    ``sg13g2_IOPadIn``          1360, 2491            N6
-north  9      ``spi_cs_n``    ``sg13g2_IOPadIn``          1495, 2491            N7
-north  10     ``spi_mosi``    ``sg13g2_IOPadIn``          1630, 2491            N8
-north  11     IOVDD           ``sg13g2_IOPadIOVdd``       1765, 2491            N12
-north  12     ``spi_miso``    ``sg13g2_IOPadInOut16mA``   1900, 2491            N10
-north  13     ``irq_n``       ``sg13g2_IOPadInOut16mA``   2035, 2491            N11
+north  6      IOVSS           ``sg13g2_IOPadIOVss``       1090, 2491            N6
+north  7      VDD             ``sg13g2_IOPadVdd``         1225, 2491            N7
+north  8      ``spi_sclk``    ``sg13g2_IOPadIn``          1360, 2491            N8
+north  9      ``spi_cs_n``    ``sg13g2_IOPadIn``          1495, 2491            N9
+north  10     ``spi_mosi``    ``sg13g2_IOPadIn``          1630, 2491            N10
+north  11     IOVDD           ``sg13g2_IOPadIOVdd``       1765, 2491            N11
+north  12     ``spi_miso``    ``sg13g2_IOPadInOut16mA``   1900, 2491            N12
+north  13     ``irq_n``       ``sg13g2_IOPadInOut16mA``   2035, 2491            N13
 north  14     VSS             ``sg13g2_IOPadVss``         2170, 2491            N14
 =====  =====  ==============  ==========================  ====================  ========
 
 No package is defined yet, so the BSDL names its pins by side and position
-(the last column). Note that those positions were numbered from the order of
-the pad instances in the netlist, not from the placed ring, and on every side
-some of them differ from the placed order (``tdm_in[4]`` is the eighth pad
-from the south but is called W11 there). The order and centres in the table
-above are the layout's. Until the BSDL tables are brought in line, a package
-pin map must go through the last column of this table.
+in the placed ring (the last column), and a package pin map can be written
+from those names directly.
 
 Supplies
 --------
@@ -555,8 +551,8 @@ testbench gaps                      not checked                   what the contr
 board figures                       not given                     neither the specification nor the plan states a clock
                                                                   tolerance, duty cycle or jitter, I/O thresholds or a supply
                                                                   sequence
-package                             not defined                   the BSDL uses logical pad names, numbered differently from
-                                                                  the placed ring (see Pad ring)
+package                             not defined                   the BSDL uses logical pad names, side and position in the
+                                                                  placed ring (see Pad ring)
 ==================================  ============================  ================================================================
 
 Every figure here comes from simulation and from the sign-off and layout

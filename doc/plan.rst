@@ -152,10 +152,12 @@ typical     2.455          2.266
 fast        1.736          1.615
 ==========  =============  =============
 
-Note that the 16 mA pads' delay tables end at exactly 10 pF. The
-bidirectional pads (``spi_miso``, ``irq_n``) add 0.29 pF of their own pad pin
-and the three-state ``tdo`` pad 0.25 pF, so these three pins carry 10.25 to
-10.29 pF, just past the end of the tables.
+The delay tables of the three-state and bidirectional 16 mA pads
+(``sg13g2_IOPadTriOut16mA``, ``sg13g2_IOPadInOut16mA``) end at exactly 10 pF,
+while those of ``sg13g2_IOPadOut16mA`` reach 15 pF. The bidirectional pads
+(``spi_miso``, ``irq_n``) add 0.29 pF of their own pad pin and the three-state
+``tdo`` pad 0.25 pF, so these three pins carry 10.25 to 10.29 pF, just past
+the end of their tables.
 
 ==================  ==========  ========================================================
 port                budget      path
@@ -231,7 +233,7 @@ root at the south-west corner to the centre of the core.
 
 ::
 
-  north pads: SPI, test mode
+  north pads: test mode, SPI
   +------------------------------------------------------------+
   | [ u_cstore0 R0 ]  [ u_cstore1 R0 ]      host, SPI          |
   |   pin channel: fetch registers, bank select                |
@@ -250,17 +252,20 @@ Pads
 
 There are 56 pads, 14 a side: 32 signal pads, six core VDD, six core VSS, six
 IOVDD and six IOVSS. The signal sides are fixed by the board. Within a side the
-order follows the data flow.
+order follows the data flow. The table lists the signal pads in the order in
+which they are placed, from the south on the west and east sides and from the
+west on the north and south sides. The supply pads sit between them, as given
+in the integration notes (Pad ring).
 
 =====  =============================================================  ==========================
 side   signal pads                                                    supply pads
 =====  =============================================================  ==========================
 west   ``clk`` (south-west corner), ``tdm_bclk``, ``tdm_fsync``,      VDD, VSS, IOVSS
-       ``tdm_in[7:0]``
-east   ``tdm_out[7:0]``                                               VDD, VSS, 2 IOVDD, 2 IOVSS
-north  ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``,        2 VDD, 2 VSS, 2 IOVDD,
-       ``irq_n``, ``test_mode``, ``scan_en``                          IOVSS
-south  ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``rst_n``      2 VDD, 2 VSS, 2 IOVDD,
+       ``tdm_in[0]`` to ``tdm_in[7]``
+east   ``tdm_out[0]`` to ``tdm_out[7]``                               VDD, VSS, 2 IOVDD, 2 IOVSS
+north  ``test_mode``, ``scan_en``, ``spi_sclk``, ``spi_cs_n``,        2 VDD, 2 VSS, 2 IOVDD,
+       ``spi_mosi``, ``spi_miso``, ``irq_n``                          IOVSS
+south  ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``, ``rst_n``      2 VDD, 2 VSS, 2 IOVDD,
                                                                       2 IOVSS
 =====  =============================================================  ==========================
 

@@ -1,4 +1,4 @@
-# Core utilization, pad count and pad sides of the chip database
+# Core utilization, pads and the BSDL pad table of the chip database
 
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "FAIL chip: no database (CHECK_DB)"
@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
     set distances [list west $x east [expr {$die_width - $x}] south $y north [expr {$die_height - $y}]]
     set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
     set along [expr {$side in {west east} ? $y : $x}]
-    dict lappend pads $side [list $along $label]
+    dict lappend pads $side [list $along $label [$inst getName]]
 }
 
 set total [tcl::mathop::+ {*}[dict values $counts]]
@@ -130,6 +130,57 @@ set south [lsort -real -index 0 [dict get $pads south]]
 verdict clock_corner [expr {[lindex $west 0 1] eq "clk"}] \
     [format "first west pad from the south: %s at %.0f um; first south pad from the west: %s at %.0f um" \
         [lindex $west 0 1] [lindex $west 0 0] [lindex $south 0 1] [lindex $south 0 0]]
+
+# BSDL pad table
+# Every row must name the pad placed at its side and position, and each side
+# must be listed in ring order.
+set table [expr {[info exists ::env(CHECK_PADS)] ? $::env(CHECK_PADS) : "bsdl/pads.csv"}]
+set ring {}
+foreach side {west east north south} {
+    dict set ring [string toupper [string index $side 0]] [lsort -real -index 0 [dict get $pads $side]]
+}
+set errors {}
+set rows 0
+set listed {}
+set last {}
+if {[catch {open $table} handle]} {
+    set lines {}
+    lappend errors "cannot read $table"
+} else {
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[lindex $lines 0] ne "pad,instance,port,direction"} {
+        lappend errors "unexpected header: [lindex $lines 0]"
+        set lines {}
+    }
+}
+foreach line [lrange $lines 1 end] {
+    incr rows
+    lassign [split $line ,] pad instance port
+    if {![regexp {^([WENS])([1-9][0-9]*)$} $pad -> letter position]} {
+        lappend errors "bad pad name $pad"
+        continue
+    }
+    if {$pad in $listed} {
+        lappend errors "$pad listed twice"
+    }
+    lappend listed $pad
+    if {[dict exists $last $letter] && $position <= [dict get $last $letter]} {
+        lappend errors "$pad out of ring order"
+    }
+    dict set last $letter $position
+    set placed [lindex [dict get $ring $letter] [expr {$position - 1}]]
+    if {$placed eq ""} {
+        lappend errors "nothing placed at $pad"
+    } elseif {[lindex $placed 2] ne $instance || [lindex $placed 1] ne $port} {
+        lappend errors "$pad lists $instance ($port), placed is [lindex $placed 2] ([lindex $placed 1])"
+    }
+}
+if {$rows != $total} {
+    lappend errors "$rows rows for $total pads"
+}
+verdict bsdl_pads [expr {[llength $errors] == 0}] \
+    "$table, $rows rows against the placed ring: [expr {[llength $errors] ? [join $errors {; }] : {every pad at its side and position}}]"
 
 if {$failures} {
     puts "chip: $failures failed"

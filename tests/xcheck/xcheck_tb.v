@@ -189,7 +189,7 @@ module xcheck_tb;
         #(SCLK_HALF);
         miso_must_drive = 1'b0;
         spi_cs_n = 1'b1;
-        #(100.0);
+        #(50.0);
         miso_may_drive = 1'b0;
         $display("xcheck: SPI ID %h", word);
 
