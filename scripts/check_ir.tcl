@@ -162,7 +162,9 @@ foreach {net master voltage} [list VDD sg13g2_IOPadVdd $supply VSS sg13g2_IOPadV
 # Wire resistance
 # The database carries the flow's correlated layer resistances, which
 # estimate_parasitics writes into it. The drop is judged on the kit's own
-# sheet and cut resistances from the technology LEF.
+# sheet and cut resistances from the technology LEF. analyze_power_grid
+# takes a layer's set_layer_rc value over the database's, and a session
+# without a SPEF has sourced the platform's setRC.tcl, so both are set.
 set lef_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set handle [open $lef_file]
 set layer ""
@@ -181,31 +183,71 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 Top
     if {![dict exists $kit_ohms $name]} {
         fail_to_run $check_name "$lef_file gives no resistance for $name"
     }
-    [$tech findLayer $name] setResistance [dict get $kit_ohms $name]
+    set layer [$tech findLayer $name]
+    set ohms [dict get $kit_ohms $name]
+    $layer setResistance $ohms
+    if {[$layer getType] eq "CUT"} {
+        set_layer_rc -via $name -resistance [expr {$ohms / 1e3}]
+    } else {
+        set_layer_rc -layer $name -resistance [expr {$ohms * $micron / (1e3 * [$layer getWidth])}]
+    }
 }
 
 # Drop of each rail under each load
-proc worst_drop {file net supply} {
+# analyze_power_grid always adds the timer's own power of every instance,
+# pads included, to the power set on it. The timer runs here on the clocks
+# alone with default activity, so the grid is first solved with no power
+# set, and that drop is taken off each load's pin by pin. The grid is
+# linear, so what is left is the drop of the load alone.
+proc pin_drops {file net supply} {
     set handle [open $file]
     gets $handle
-    set extreme ""
-    set count 0
+    set drops {}
     while {[gets $handle line] >= 0} {
-        set volts [lindex [split $line ,] end]
+        set fields [split $line ,]
+        set volts [lindex $fields end]
         if {![string is double -strict $volts]} {
             fail_to_run ir-own "unreadable line in $file: $line"
         }
-        incr count
-        set drop [expr {$net eq "VSS" ? $volts : $supply - $volts}]
-        if {$extreme eq "" || $drop > [lindex $extreme 0]} {
-            set extreme [list $drop [lindex [split $line ,] 0]]
-        }
+        dict set drops [lrange $fields 0 1] [expr {$net eq "VSS" ? $volts : $supply - $volts}]
     }
     close $handle
-    if {!$count} {
+    if {![dict size $drops]} {
         fail_to_run ir-own "$file lists no voltages"
     }
+    return $drops
+}
+
+proc solve {net name} {
+    global out_dir supply
+    set voltages $out_dir/${name}_$net.csv
+    file delete $voltages
+    analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $voltages
+    if {![file exists $voltages]} {
+        fail_to_run ir-own "analyze_power_grid wrote no $voltages"
+    }
+    return [pin_drops $voltages $net $supply]
+}
+
+proc worst_drop {drops {baseline {}}} {
+    set extreme {}
+    dict for {pin drop} $drops {
+        if {[dict size $baseline]} {
+            if {![dict exists $baseline $pin]} {
+                fail_to_run ir-own "pin [join $pin /] is missing from the solve with no power set"
+            }
+            set drop [expr {$drop - [dict get $baseline $pin]}]
+        }
+        if {![llength $extreme] || $drop > [lindex $extreme 0]} {
+            set extreme [list $drop [lindex $pin 0]]
+        }
+    }
     return $extreme
+}
+
+set baseline {}
+foreach net {VDD VSS} {
+    dict set baseline $net [solve $net timer]
 }
 
 set totals {}
@@ -231,13 +273,7 @@ dict for {load powers} $loads {
     }
     dict set totals $load [list $total $macros]
     foreach net {VDD VSS} {
-        set voltages $out_dir/${load}_$net.csv
-        file delete $voltages
-        analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $voltages
-        if {![file exists $voltages]} {
-            fail_to_run $check_name "analyze_power_grid wrote no $voltages"
-        }
-        dict set results $load $net [worst_drop $voltages $net $supply]
+        dict set results $load $net [worst_drop [solve $net $load] [dict get $baseline $net]]
     }
 }
 
@@ -249,6 +285,8 @@ dict for {load total} $totals {
         [expr {1e3 * [lindex [dict get $results $load VDD] 0]}] [expr {1e3 * [lindex [dict get $results $load VSS] 0]}] [dict get $origin $load]]
 }
 puts "heavier load: $heavier; drops are at $factor times each load's current, fed from the bond pads of the six VDD and six VSS pads"
+puts [format "taken off: %.2f mV on VDD and %.2f mV on VSS at worst, from the timer's own power with no power set" \
+    [expr {1e3 * [lindex [worst_drop [dict get $baseline VDD]] 0]}] [expr {1e3 * [lindex [worst_drop [dict get $baseline VSS]] 0]}]]
 
 set failures 0
 foreach net {VDD VSS} {
