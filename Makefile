@@ -6,7 +6,7 @@ CONFIG := signoff/satipo.toml
 THREADS := 4
 SIGNOFF_FLAGS :=
 
-.PHONY: all bench mutants early ci ci-function ci-layout signoff clean
+.PHONY: all bench sram-check mutants early ci ci-function ci-layout signoff clean
 
 all: place
 
@@ -22,6 +22,23 @@ include flow/views.mk
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# The mbist run with a checker bound to every port of the kit SRAMs, which the
+# sign-off bench may not do. It must end on BENCH PASS.
+SRAM_CHECK_OUT := build/checks/sram
+SRAM_CHECK_MODELS = $(filter %_bm_bist.v %_bm_bist_ideal.v,$(CHECKS_MODELS))
+
+sram-check:
+	rm -rf $(SRAM_CHECK_OUT)
+	mkdir -p $(SRAM_CHECK_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= -j $(THREADS) --Mdir $(SRAM_CHECK_OUT)/obj \
+		--top-module satipo_tb -o bench -Itb $(SRAM_CHECK_MODELS) tb/satipo_tb_cells.v $(CHECKS_DESIGN) \
+		tb/satipo_tb.v tb/satipo_tb_macro_check.vh > $(SRAM_CHECK_OUT)/build.log 2>&1 \
+		|| { tail -20 $(SRAM_CHECK_OUT)/build.log; exit 1; }
+	$(SRAM_CHECK_OUT)/obj/bench +test=mbist +sram_check +period_ns=8.68 > $(SRAM_CHECK_OUT)/mbist.log 2>&1; \
+	grep -E "MISMATCH|BENCH|satipo_tb: (MBIST|BIST)" $(SRAM_CHECK_OUT)/mbist.log; \
+	test "$$(grep -E '^BENCH (PASS|FAIL)' $(SRAM_CHECK_OUT)/mbist.log | tail -1)" = "BENCH PASS"
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j $(THREADS)
 
@@ -36,6 +53,7 @@ ci:
 ci-function:
 	$(MAKE) model-check
 	$(MAKE) bsdl extest xcheck mbist-jtag
+	$(MAKE) sram-check
 	$(MAKE) mutants THREADS=8
 
 ci-layout:

@@ -106,6 +106,26 @@ it. Runs of the testbench are named by their plusargs (``test=...``).
      - medium
      - ``tdm_out*`` must also be valid within 16 ns of ``bclk`` at the pins in
        ``func``, held by our own check beside the locked budget.
-     - ``scripts/check_tdm_out.tcl``: 8.59 ns at the slow corner on a scratch
-       clock tree with estimated parasitics. Its run on the routed layout with
-       extracted parasitics is still to come.
+     - ``scripts/check_tdm_out.tcl`` (``make tdm-out-valid``), which
+       ``make signoff`` runs on the final layout with signoff's parasitics at
+       every corner. The README gives its figure from the sign-off build.
+   * - MBIST halts only the TDM side. Loaded while a program runs, it could
+       raise ``*_BIST_EN`` while the program still fetches or its write-back
+       buffer still holds writes, and a queued host write could commit in the
+       cycle in which ``*_BIST_EN`` falls, so a macro would see an access
+       beside its mode change.
+     - high
+     - MBIST raises ``bist_en`` only once the TDM side has acknowledged the
+       halt and no program is running, which ends after the write-back buffer
+       has drained. Queued host writes do not commit while MBIST is active.
+       The controller waits at least two cycles after raising ``bist_en``
+       before the first March C- operation, and five after the last one
+       before lowering it.
+     - The last step of ``test=mbist``: MBIST loaded at instruction 507 of a
+       ``wbstall`` program with two coefficient writes queued and a third sent
+       during March C-. At the pins, MACS, CYCLES and HOLDS show the program
+       run to its end and the queue waits and drains. ``make sram-check`` runs
+       the same bench with a checker bound to all 13 SRAM ports: the output
+       half is bit-exact in the buffer, ``*_BIST_EN`` rises 2,106 cycles after
+       the first fetch (CYCLES 2,089), the writes commit in order, and no port
+       sees an access at the edge before, of or after a ``*_BIST_EN`` change.

@@ -13,6 +13,7 @@
   reg        frames_from_reset;   // tdm_frame counts as the chip does since rst_n
   integer    frames_done;         // frames whose outputs have been judged
   real       frame_start_ns [0:1023];
+  event      frame_judged;
 
   integer    case_base;           // stream frame carrying input frame 0 of the case, or -1
   integer    case_frames;
@@ -195,6 +196,7 @@
           sent_frame[(tdm_frame % 4) * 128 + channel] = got_frame[channel];
         judge_frame(tdm_frame);
         frames_done = tdm_frame + 1;
+        -> frame_judged;
       end
     end
   end
@@ -247,7 +249,8 @@
 
   task automatic wait_frames_done(input integer count);
     watchdog_extend((count - frames_done + 2) * 512.0 * bclk_period * 1.05);
-    wait (frames_done >= count);
+    while (frames_done < count)
+      @(frame_judged);
   endtask
 
   // Wait for the given position of the next frame or of the current one.

@@ -71,7 +71,8 @@
     integer start;
     start = silent_frames;
     watchdog_extend((count + 2) * 512.0 * bclk_period * 1.05);
-    wait (silent_frames >= start + count);
+    while (silent_frames < start + count)
+      @(frame_judged);
   endtask
 
   // Sustained workload with its power windows
@@ -634,6 +635,183 @@
     tap_reset_trst(100.0);
     read_idcode("right after trst_n during a scan");
     finish_case(1'b1);
+
+    bist_meets_program();
+  endtask
+
+  // What the checkers on the SRAM ports saw. make sram-check binds them
+  // (satipo_tb_macro_check.vh), and +sram_check makes them required.
+  integer    sram_ports;
+  reg        sram_check;
+  integer    macro_bist_rises;
+  real       macro_bist_rise_ns;
+  real       macro_bist_fall_ns;
+  integer    fetch_count;
+  real       fetch_first_ns;
+  real       fetch_last_ns;
+  real       program_write_last_ns;
+  reg [31:0] output_word [0:255];
+  reg        output_written [0:255];
+  integer    coef_writes;
+  reg [8:0]  coef_write_address [0:15];
+  reg [31:0] coef_write_data [0:15];
+  real       coef_write_ns [0:15];
+
+  initial begin
+    sram_ports = 0;
+    sram_check = $test$plusargs("sram_check");
+    clear_macro_records();
+  end
+
+  task automatic clear_macro_records;
+    integer i;
+    macro_bist_rises = 0;
+    macro_bist_rise_ns = -1.0;
+    macro_bist_fall_ns = -1.0;
+    fetch_count = 0;
+    fetch_first_ns = -1.0;
+    fetch_last_ns = -1.0;
+    program_write_last_ns = -1.0;
+    for (i = 0; i < 256; i = i + 1)
+      output_written[i] = 1'b0;
+    coef_writes = 0;
+  endtask
+
+  // MBIST is loaded about 500 instructions into the program of input frame 0
+  // of wbstall, which writes outputs, taps and state up to its end, with two
+  // coefficient writes queued behind the program and a third sent during
+  // March C-. The program must finish first, bit-exact in the output buffer,
+  // and BIST_EN must rise only after its last write. The queued writes
+  // commit in order once MBIST is left. The output frame of this program
+  // falls inside MBIST and is sent as 0, so the fetches and writes are
+  // judged as the checkers on the SRAM ports saw them, in make sram-check.
+  // At the pins the counters show that the program ran to its end.
+  localparam [8:0]  QUEUED_ADDRESS = 9'h1F0;
+  localparam [31:0] QUEUED_FIRST   = 32'h1357_9BDF;
+  localparam [31:0] QUEUED_SECOND  = 32'h2468_ACE0;
+  localparam [31:0] QUEUED_THIRD   = 32'hFDB9_7531;
+  localparam integer BIST_INSTRUCTION = 500;
+
+  task automatic bist_meets_program;
+    reg [63:0] value;
+    reg [31:0] status;
+    real program_ns;
+    real burst_ns;
+    real scan_ns;
+    real end_ns;
+    integer instruction;
+    integer channel;
+    integer wrong;
+    integer polls;
+    integer rise_cycles;
+
+    if (sram_check)
+      check_word("SRAM ports with a checker bound", sram_ports, 13);
+    restart_chip();
+    read_case("wbstall");
+    load_host(16'h0000);
+    clear_macro_records();
+    start_program_with_stream(32'h0);
+    watchdog_extend(1.0e6);
+
+    // The first queued word lands 0.5 us into the program and the second
+    // about 3.7 us in. The Update-IR of MBIST comes about ten tck periods
+    // after the scan starts.
+    wait_position(100);
+    program_ns = frame_start_ns[0] + 512.0 * bclk_period + 45.0 * clk_period;
+    burst_ns = program_ns + 500.0 - (SPI_LEAD_NS + 24.0 * 2.0 * SPI_HALF_NS + SPI_WORD_NS - SPI_HALF_NS);
+    scan_ns = program_ns + (3.0 + BIST_INSTRUCTION) * clk_period - 10.0 * tck_period;
+    burst_buffer[0] = QUEUED_FIRST;
+    burst_buffer[1] = QUEUED_SECOND;
+    #(burst_ns - $realtime);
+    fork
+      spi_write_burst(16'h1000 + QUEUED_ADDRESS, 2);
+      begin
+        #(scan_ns - $realtime);
+        load_instruction(IR_MBIST, "MBIST while a program runs");
+        forget_memories();
+        bist_enter_ns = last_update_ns;
+        bist_leave_ns = -1.0;
+        case_base = -1;
+        if (sram_ports > 0) begin
+          instruction = $rtoi((last_update_ns - fetch_first_ns) / clk_period) - 3;
+          $display("satipo_tb: MBIST loaded at instruction %0d of the program", instruction);
+          check_true($sformatf("MBIST loaded at instruction %0d, within 100 of %0d", instruction, BIST_INSTRUCTION),
+                     fetch_first_ns > 0.0 && instruction > BIST_INSTRUCTION - 100 && instruction < BIST_INSTRUCTION + 100);
+        end
+
+        // start at once, so that March C- waits for the program
+        dr_scan(64'h1, 13, value);
+        check_word("MBIST register as start is written during the program", value[12:0], 13'h0);
+      end
+    join
+
+    // the third write, landing while March C- runs
+    end_ns = program_ns + info[2] * clk_period;
+    #(end_ns + 5000.0 - $realtime);
+    read_status(status);
+    check_word("STATUS BIST, RUNNING and queue entries after the program", status & 32'hF4, 32'hA0);
+    spi_write(16'h1000 + QUEUED_ADDRESS, QUEUED_THIRD);
+    dr_scan(64'h1, 13, value);
+    check_word("MBIST done after the third write", value[1], 1'b0);
+    read_status(status);
+    check_word("STATUS queue entries and QOVF during March C-", status & 32'h72, 32'h30);
+
+    polls = 0;
+    while (value[1] !== 1'b1 && polls < 100) begin
+      dr_scan(64'h1, 13, value);
+      polls = polls + 1;
+    end
+    check_true("MBIST done rises after a program", value[1] === 1'b1);
+    check_word("MBIST fail flags after a program", value[12:2], 11'h0);
+    if (sram_ports > 0)
+      check_word("coefficient writes while MBIST is loaded", coef_writes, 0);
+    leave_mbist();
+    #(2000.0);
+
+    // counters of the program, and the queue after MBIST
+    spi_read_burst(REG_MACS, 4);
+    check_word("MACS of the program that MBIST met", burst_buffer[0], info[1]);
+    check_word("CYCLES of the program that MBIST met", burst_buffer[1], info[2]);
+    check_word("FRAMES with MBIST met by the first program", burst_buffer[2], 32'd1);
+    check_word("HOLDS of the program that MBIST met", burst_buffer[3], info[3]);
+    read_status(status);
+    check_word("STATUS BIST, queue entries, QOVF and OVERRUN after MBIST", status & 32'hF3, 32'h0);
+    if (sram_ports == 0)
+      return;
+
+    // the program ended before BIST_EN rose on every macro port
+    rise_cycles = $rtoi((macro_bist_rise_ns - fetch_first_ns) / clk_period + 0.5);
+    $display("satipo_tb: BIST_EN rose %0d core cycles after the first fetch, the program's CYCLES is %0d",
+             rise_cycles, info[2]);
+    check_word("SRAM ports whose BIST_EN rose", macro_bist_rises, 13);
+    check_word("instructions fetched before BIST_EN rose", fetch_count, 2048);
+    check_true("last fetch before BIST_EN rose", fetch_last_ns < macro_bist_rise_ns);
+    check_true("last program write before BIST_EN rose", program_write_last_ns > 0.0 && program_write_last_ns < macro_bist_rise_ns);
+    check_true($sformatf("BIST_EN rose %0d cycles after the program started, not before its end (CYCLES %0d)",
+                         rise_cycles, info[2]), rise_cycles >= info[2]);
+
+    // the program's output half as written to the buffer
+    wrong = 0;
+    for (channel = 0; channel < 128; channel = channel + 1) begin
+      checks = checks + 1;
+      if (output_written[channel] !== 1'b1 || output_word[channel] !== frames_out[channel]) begin
+        wrong = wrong + 1;
+        if (wrong <= 4)
+          fail($sformatf("output buffer channel %0d of the program that MBIST met: expected 0x%08h, got 0x%08h%s",
+                         channel, frames_out[channel], output_word[channel],
+                         output_written[channel] === 1'b1 ? "" : " (never written)"));
+      end
+    end
+
+    // the queued writes in order at the coefficient memory
+    check_word("queued coefficient writes committed after MBIST", coef_writes, 3);
+    check_true("first queued write commits after BIST_EN falls", coef_writes > 0 && coef_write_ns[0] > macro_bist_fall_ns);
+    check_word("first queued write", {coef_write_address[0], coef_write_data[0]}, {QUEUED_ADDRESS, QUEUED_FIRST});
+    check_word("second queued write", {coef_write_address[1], coef_write_data[1]}, {QUEUED_ADDRESS + 9'd1, QUEUED_SECOND});
+    check_word("third queued write", {coef_write_address[2], coef_write_data[2]}, {QUEUED_ADDRESS, QUEUED_THIRD});
+    check_true("queued writes commit one per cycle in order",
+               coef_write_ns[0] < coef_write_ns[1] && coef_write_ns[1] < coef_write_ns[2]);
   endtask
 
   // rst_n low for low_ns with the bench checking the host lines meanwhile
