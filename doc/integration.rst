@@ -129,7 +129,7 @@ Power grid with pad straps and a denser top-metal mesh). The west side has no
 IOVDD pad.
 
 The sign-off power analysis of the workload run gives 78.1 mW in its memory
-BIST window and 42.4 mW while the program runs (README, Sign-off build). BIST
+BIST window and 37.4 mW while the program runs (README, Targets and results). BIST
 on all eleven macros is the heavier load. We have made no estimate of the
 current on the I/O supplies.
 
@@ -206,8 +206,8 @@ pin           frequency      period timed           notes
 The specification gives no frequency tolerance, duty cycle or jitter for any
 clock. Timing carries 0.26 ns of setup and 0.05 ns of hold uncertainty on
 every clock, with 5% on-chip variation early and late. The insertion delay
-of ``clk`` from the pad was 2.891 ns at the slow corner on the sign-off build
-(README, Sign-off build).
+of ``clk`` from the pad is 2.814 ns at the slow corner in release 1.0
+(README, Targets and results).
 
 What does bind is the ratio of ``tdm_bclk`` to ``clk``. By the plan's frame
 timing budget, a program has (500 - 7) x 40.69 / 8.68 = 2,311 core cycles,
@@ -231,8 +231,8 @@ pins                          reference            timed budget
 ``tdm_in``, ``tdm_fsync``     rising ``tdm_bclk``  changes 0 to 18 ns after an edge, sampled at the next
                                                    rising edge
 ``tdm_out[7:0]``              rising ``tdm_bclk``  changes no earlier than the edge and is valid at the
-                                                   pins within 16 ns (our own check, 8.07 ns at the slow
-                                                   corner on the sign-off build), so a second chip on the
+                                                   pins within 16 ns (our own check, 9.435 ns at the
+                                                   slow corner in release 1.0), so a second chip on the
                                                    same clocks can sample it with 2 ns of board
 ``tdi``, ``tms``              rising ``tck``       changes 0 to 40 ns after an edge, sampled at the next
                                                    rising edge
@@ -346,9 +346,9 @@ A bit driven onto ``tdm_in[i]`` in shift cycle c appears on ``tdm_out[i]``
 after the rising edge of cycle c + L - 1, where L is the chain's length. A
 full load therefore takes 440 shift cycles, 17.6 us at 25 MHz. The order of
 the flops in each chain differs from build to build and comes with the
-hand-off views. On the final netlist of the sign-off build a shift simulation
-through all eight chains checked 2,233 bits a chain with none wrong (README,
-Sign-off build).
+hand-off views. On the final netlist of release 1.0 a shift simulation
+through all eight chains checked 2,233 or 2,234 bits a chain with none wrong
+(README, Targets and results).
 
 Memory BIST
 -----------
@@ -457,8 +457,8 @@ disables the chip's drivers on the shared lines and lets the board drive
 them, so that the bidirectional cells are seen to capture another chip. That
 gives 29 vectors, and the pattern ends with the safe values and a TAP reset.
 It passed on the RTL, on a synthesized netlist and on the final netlist of
-the sign-off build (Boundary-scan and four-state checks, Walking-ones EXTEST,
-and README, Sign-off build).
+release 1.0 (Boundary-scan and four-state checks, Walking-ones EXTEST,
+and README, Targets and results).
 
 Hand-off views
 --------------
@@ -494,20 +494,14 @@ SDC.
 What is not signed off or not checked
 -------------------------------------
 
-The chip is not signed off. The last full sign-off build ended SIGNOFF FAIL on
-DRC alone, and every other sign-off check passed or is open on a listed
-reason (README, Sign-off build). The items below are what an integrator
-should know.
+The chip is not signed off. The sign-off run of release 1.0 ended SIGNOFF
+OPEN on the first two rows below, with DRC and LVS clean and timing met in
+every mode and corner (README, Status). The items below are what an
+integrator should know.
 
 ==================================  ============================  ================================================================
 item                                state                         reason
 ==================================  ============================  ================================================================
-DRC                                 1,223 markers on the          243 TV2.a and 478 TV2.b markers where the supply-pad straps
-                                    sign-off build                cross the core ring, from two overlapping TopVia2 arrays, and
-                                                                  500 GFil.d and 2 AFil.c1 markers from fill beside the seal
-                                                                  ring. Both fixes are in the flow (run records TopVia2 arrays
-                                                                  at the supply-pad straps, and Front-end fill beside the seal
-                                                                  ring), but sign-off has not yet run on a layout that has them
 routing top layer                   pending, tool limitation      the routing check counts the 32 signal ports as nets above
                                                                   Metal5, because the kit's pads carry each port on a TopMetal2
                                                                   bond pad. Our own signal-layer check stands in and finds no
@@ -515,26 +509,19 @@ routing top layer                   pending, tool limitation      the routing ch
 capacitance of three pad pins       pending                       on ``spi_miso``, ``irq_n`` and ``tdo`` the 10 pF of board plus
                                                                   the pad pin's own 0.25 to 0.29 pF is past the 10 pF at which
                                                                   the Liberty tables of every bidirectional and three-state pad
-                                                                  of the kit end. No 16 mA pad load within the specification
-                                                                  fits those tables. The output-only pads sit at exactly
-                                                                  10 pF, inside their tables, and no cell of the design is
-                                                                  over its own limit (trial run on the sign-off build's
-                                                                  layout, every mode and corner)
+                                                                  of the kit end, at any drive strength. The output-only pads
+                                                                  sit at exactly 10 pF, inside their tables, and no cell of
+                                                                  the design is over its own limit (run record Pad loads on
+                                                                  the shared host lines)
 output pad pins at 10 pF            held to the delay tables      the kit's pad Liberty limits the pad pin to 2.1 pF at the slow
                                                                   corner and 6.5 pF at the fast one, and no pad of the kit is
                                                                   rated for 10 pF. Sign-off holds the eleven output pad pins to
                                                                   the range of their delay tables instead
-clock skew at the slow corner       own check fails               0.686 ns in func and extest and 0.730 ns in bist against
-                                                                  0.6 ns on the sign-off build. Insertion (2.891 ns against
-                                                                  3.5 ns) and the typical and fast corners pass, and so do all
-                                                                  timing checks of sign-off
-own checks after sign-off           rerun                         the scan shift, TDM output valid and IR drop checks stand on
-                                                                  reruns from the working tree on the same layout, because the
-                                                                  official run stopped at the clock-tree check and two of the
-                                                                  checks needed fixes of their own
 IR drop at 1.25 times the load      own check reads the clocks    OpenROAD's power-grid analysis crashes under the mode
-                                    alone                         constraints. The check passes at 9.60 mV on VSS and 9.53 mV on
-                                                                  VDD against 24 mV
+                                    alone                         constraints, so the check sets each instance's power from
+                                                                  sign-off's tables. It agrees with sign-off's own solution
+                                                                  pin by pin (run record IR drop, the own check against
+                                                                  signoff's)
 extra DRC rules of the kit          not run                       they take over an hour on a die of this size, and a release
                                                                   run above 10,000 cells leaves them out too
 SAMPLE in operation                 not timed                     the pins move on their own clocks. The same paths are timed

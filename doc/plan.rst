@@ -217,10 +217,10 @@ core, a square of 1,871.0 x 1,871.1 um. The south macro row (784.5 + 2 x
 416.6 um of macros, two 60 um gaps and the 120 um clock corridor, 1,858.1 um)
 fits inside it. The pad ring adds 180 um of pad, a 70 um bond pad, a 70 um
 seal-ring offset and a 40 um core-ring margin on each side, so the die is
-2,596.8 x 2,596.9 um. On the sign-off build the placed database held the
-macros and cells at 50.2% of the core, and the final layout 1,261,925 um2 of
-macros and 568,072 um2 of cells (fill left out), 52.27% of the 3,500,903 um2
-core.
+2,596.8 x 2,596.9 um. On the first sign-off build the placed database held
+the macros and cells at 50.2% of the core. In release 1.0 the final layout
+holds 1,261,925 um2 of macros and 568,907 um2 of cells (fill left out),
+52.30% of the 3,500,903 um2 core.
 
 Macros stand in two rows at the north edge and two at the south edge. No macro
 is rotated (R0 and MX only), and no macro faces its pins onto another's back.

@@ -5,16 +5,16 @@ satipo,bench_macs_per_frame,2048
 satipo,bench_program_cycles,2059
 satipo,bench_program_end_ns,1.939e+07
 satipo,bench_program_start_ns,1.93067e+07
-satipo,cell_area_um2,568072
+satipo,cell_area_um2,568907
 satipo,core_area_um2,3.5009e+06
 satipo,die_area_um2,6.74353e+06
-satipo,excepted_endpoints,15162
+satipo,excepted_endpoints,15194
 satipo,exceptions,44
-satipo,hold_slack_ns,0.079208
+satipo,hold_slack_ns,0.05307
 satipo,max_delays_ns,8.68
 satipo,period_ns,8.68
-satipo,power_mw,78.1001
-satipo,setup_slack_ns,0.671617
+satipo,power_mw,78.1351
+satipo,setup_slack_ns,0.51576
 satipo,synth_cells,30035
-satipo,timed_endpoints,60929
-satipo,wire_length_um,2.24473e+06
+satipo,timed_endpoints,60990
+satipo,wire_length_um,2.25558e+06
