@@ -54,7 +54,8 @@ shared or three-state line.
 Attempt 3: a limit in the constraints
 -------------------------------------
 
-signoff holds a listed pad pin to the SDC's limit where the SDC gives one.
+signoff's help (timing) says that a pin listed under ``[[timing.macro_pin]]``
+is held to the SDC's limit.
 A ``set_max_capacitance`` of, say, 10.3 pF on these ports would pass the
 check, but only by timing the pads 3% past the end of their tables, which
 is the very extrapolation the table-range rule is there to stop. We did not
