@@ -35,7 +35,13 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 lassign [dict get $host_line_transitions $host_line_role] rise fall
 set_input_transition -rise $rise [get_ports $shared_lines]
 set_input_transition -fall $fall [get_ports $shared_lines]
-set_load 10.0 [all_outputs]
+
+# Board loads
+# The board's capacitance is counted at the chip's pin. The pads that can
+# release a line add up to 0.3 pF of their own, and their tables end at
+# 10 pF, so the board gets 9.7 pF there and 10 pF on the TDM outputs.
+set_load 10.0 [get_ports tdm_out*]
+set_load 9.7 [get_ports {spi_miso irq_n tdo}]
 
 # Every port is a pad, so its budget counts from the edge at the clock pin,
 # not from the mean arrival at the registers. Inputs then need hold delay

@@ -151,25 +151,31 @@ is high, and the testbench keeps a pull-up on it as well.
 Board loads and drivers
 -----------------------
 
-The constraints describe the board as follows, in every mode and at every
-corner. The pad delays are those of the plan, I/O budgets.
+The board's load on each output is counted at the chip's pin, and each pad
+pin may see 10 pF in all, the end of the kit's pad tables. The pads that can
+release a line add their own capacitance inside that 10 pF, so the board's
+limit is lower on them. The constraints use exactly these loads, in every
+mode and at every corner. The pad delays are those of the plan, I/O budgets.
 
-=========================  ======================================  ================================================
-pins                       board                                   what the pad sees
-=========================  ======================================  ================================================
-``tdm_out[7:0]``           10 pF                                   4.7 to 5.7 ns of pad delay at the slow corner
-``tdo``                    10 pF                                   10.25 pF with the pad pin's own 0.25 pF
-``spi_miso``, ``irq_n``    10 pF, shared by up to sixteen chips    10.29 pF with the pad pin's own 0.29 pF. As an
-                                                                   input the line is driven by another chip's
-                                                                   ``sg13g2_IOPadInOut16mA`` through the same
-                                                                   10 pF, with the edges in the next table
-every other input          driven by ``sg13g2_buf_4``              0.2 to 1.4 ns of input pad delay at the slow
-                                                                   corner
-=========================  ======================================  ================================================
+=========================  =============  ===========================  ==========================================
+pins                       board limit    pad pin's own capacitance    notes
+=========================  =============  ===========================  ==========================================
+``tdm_out[7:0]``           10 pF          none (output-only pad)       4.7 to 5.7 ns of pad delay at the slow
+                                                                       corner
+``tdo``                    9.7 pF         0.23 to 0.25 pF              three-state pad
+``spi_miso``, ``irq_n``    9.7 pF         0.26 to 0.27 pF              bidirectional pads on lines shared by up
+                                                                       to sixteen chips. As an input the line is
+                                                                       driven by another chip's
+                                                                       ``sg13g2_IOPadInOut16mA``, with the edges
+                                                                       in the next table
+every other input          driven by      --                           0.2 to 1.4 ns of input pad delay at the
+                           ``buf_4``                                   slow corner
+=========================  =============  ===========================  ==========================================
 
-The edges on the shared lines are the other chip's pad output transition at
-10 pF, taken from its Liberty (pin ``pad``, arc from ``c2p``) at the corner
-being timed.
+The pin capacitances are the kit's Liberty figures for pin ``pad`` (fast to
+slow corner). The edges on the shared lines are the other chip's pad output
+transition at 10 pF at its own pin, taken from its Liberty (arc from ``c2p``)
+at the corner being timed.
 
 ==========  =============  =============
 corner      rise (ns)      fall (ns)
@@ -179,8 +185,51 @@ typical     2.455          2.266
 fast        1.736          1.615
 ==========  =============  =============
 
-A board that puts more than 10 pF on a pin, or drives the other inputs more
-weakly than a ``buf_4``, is outside what was timed.
+A board that puts more than its limit on a pin, or drives the other inputs
+more weakly than a ``buf_4``, is outside what was timed.
+
+Shared host lines on a console
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``spi_miso`` and ``irq_n`` the chip that drives the line sees every other
+chip's pad, the host's pin and the trace. The board must keep each line
+segment within
+
+.. code-block:: none
+
+   C_trace + C_other + 0.28 pF x (n - 1)  <=  9.7 pF
+
+where ``n`` is the number of chips on the segment, 0.28 pF is one idle
+``sg13g2_IOPadInOut16mA`` pin rounded up from 0.273 pF (slow corner, falling
+edge), and ``C_other`` is everything else on the segment: the host's pin,
+a buffer's input, a test point or a connector. A 50 ohm microstrip on FR-4,
+with an effective permittivity of about 3.3, carries
+C = sqrt(3.3) / (c x 50 ohm), about 1.2 pF per cm.
+
+A sixteen-chip console on one segment spends 15 x 0.28 = 4.2 pF on the
+other pads alone, which leaves 5.5 pF for the host's pin and the trace. With
+a host pin of 5 pF (an example; take the figure from the host's data sheet)
+only 0.5 pF, or about 4 mm of trace, is left, so such a board can't keep the
+line on one segment. It must split the line into segments that each meet the
+rule and join them by a buffer:
+
+- ``spi_miso``: a three-state buffer for each segment, enabled while the
+  host selects a chip of that segment, drives the host's line.
+- ``irq_n``: each segment keeps its own pull-up, and an open-drain buffer (or
+  a gate that ANDs the segments' lines) drives the host's interrupt input.
+
+Four segments of four chips, for example, spend 3 x 0.28 = 0.84 pF on pads
+and about 4 pF on the buffer's input, which leaves 4.8 pF, or about 4 cm of
+trace, on each segment. The buffer's delay adds to the read timing that the
+host sees. ``spi_miso`` is specified valid 40 ns after the falling
+``spi_sclk`` edge (Satipo-DSP interface, Host interface), while the high and low
+phases may be as short as 45 ns. At that speed the buffer and the host's
+setup share 5 ns, so a buffered board lengthens the low phase by the
+buffer's delay.
+
+``tdo`` and each ``tdm_out`` pin drive one other device, so the limit covers
+that device's input pin and the trace to it.
+
 
 Clocks
 ------
@@ -506,17 +555,11 @@ routing top layer                   pending, tool limitation      the routing ch
                                                                   Metal5, because the kit's pads carry each port on a TopMetal2
                                                                   bond pad. Our own signal-layer check stands in and finds no
                                                                   signal or clock wire or via above Metal5
-capacitance of three pad pins       pending                       on ``spi_miso``, ``irq_n`` and ``tdo`` the 10 pF of board plus
-                                                                  the pad pin's own 0.25 to 0.29 pF is past the 10 pF at which
-                                                                  the Liberty tables of every bidirectional and three-state pad
-                                                                  of the kit end, at any drive strength. The output-only pads
-                                                                  sit at exactly 10 pF, inside their tables, and no cell of
-                                                                  the design is over its own limit (run record Pad loads on
-                                                                  the shared host lines)
 output pad pins at 10 pF            held to the delay tables      the kit's pad Liberty limits the pad pin to 2.1 pF at the slow
                                                                   corner and 6.5 pF at the fast one, and no pad of the kit is
                                                                   rated for 10 pF. Sign-off holds the eleven output pad pins to
-                                                                  the range of their delay tables instead
+                                                                  the range of their delay tables instead, which end at 10 pF
+                                                                  on the three pads that can release a line
 IR drop at 1.25 times the load      own check reads the clocks    OpenROAD's power-grid analysis crashes under the mode
                                     alone                         constraints, so the check sets each instance's power from
                                                                   sign-off's tables. It agrees with sign-off's own solution

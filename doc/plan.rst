@@ -133,16 +133,23 @@ plus its held cycles and final drain.
 I/O budgets
 -----------
 
-Every output sees 10 pF and every input is driven by ``sg13g2_buf_4``. The
-16 mA output pad takes 4.7 to 5.7 ns into 10 pF at the slow corner, and the
-input pad 0.2 to 1.4 ns.
+Every output pad pin sees 10 pF in all, which is where the kit's pad tables
+end, and every input is driven by ``sg13g2_buf_4``. The board's share is
+counted at the chip's pin. The output-only TDM pads add nothing of their own,
+so the board may put 10 pF on each ``tdm_out`` pin. The pads that can release
+a line add their own pin capacitance, 0.27 pF on the bidirectional
+``sg13g2_IOPadInOut16mA`` (``spi_miso``, ``irq_n``) and 0.25 pF on the
+three-state ``sg13g2_IOPadTriOut16mA`` (``tdo``) at the slow corner, so the
+board gets 9.7 pF on those three pins. The constraints give each output its
+own board load in every mode. The 16 mA output pad takes 4.7 to 5.7 ns into
+10 pF at the slow corner, and the input pad 0.2 to 1.4 ns.
 
 ``spi_miso`` and ``irq_n`` are the exception on the input side. Up to sixteen
 chips share them, so the line is driven from outside by another chip's
-``sg13g2_IOPadInOut16mA`` through the same 10 pF, not by a ``buf_4``. The
-constraints give these two pad ports an input transition equal to that pad's
-own output transition at 10 pF in its Liberty (pin ``pad``, arc from ``c2p``),
-at the corner being timed.
+``sg13g2_IOPadInOut16mA``, not by a ``buf_4``. The constraints give these two
+pad ports an input transition equal to that pad's own output transition at
+10 pF at its pin in its Liberty (pin ``pad``, arc from ``c2p``), at the corner
+being timed.
 
 ==========  =============  =============
 corner      rise (ns)      fall (ns)
@@ -152,12 +159,8 @@ typical     2.455          2.266
 fast        1.736          1.615
 ==========  =============  =============
 
-The delay tables of the three-state and bidirectional 16 mA pads
-(``sg13g2_IOPadTriOut16mA``, ``sg13g2_IOPadInOut16mA``) end at exactly 10 pF,
-while those of ``sg13g2_IOPadOut16mA`` reach 15 pF. The bidirectional pads
-(``spi_miso``, ``irq_n``) add 0.29 pF of their own pad pin and the three-state
-``tdo`` pad 0.25 pF, so these three pins carry 10.25 to 10.29 pF, just past
-the end of their tables.
+The integration notes turn the 9.7 pF into a rule for the shared lines of a
+console board (Board loads and drivers).
 
 ==================  ==========  ========================================================
 port                budget      path

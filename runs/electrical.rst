@@ -71,3 +71,21 @@ pad's own pin. It is not a ``tool:`` row, since the check measures the load
 correctly. The pad's delay at 10.29 pF is extrapolated by the timer from its
 last two table points, and every port budget on these pins still passes in
 every mode and corner with that delay.
+
+Cause and fix
+-------------
+
+The cause was the board load as the limits first stated it: 10 pF of board
+on every output, with the pad pin's own capacitance on top. The limits now
+count the 10 pF at the pad pin, where the kit's tables end, and give the
+board 9.7 pF on ``spi_miso``, ``irq_n`` and ``tdo`` and 10 pF on each
+``tdm_out`` pin. ``constraints/board.sdc`` sets each output's own load in
+every mode, and the input transition on the shared lines is unchanged (the
+other chip's pad edge at 10 pF at its own pin). No limit was set past the
+tables, and attempt 3 stays declined.
+
+The layout was rebuilt from placement, the first stage that reads the
+constraints. Placement, the tree, routing and both ECO passes came out
+byte for byte as in release 1.0, so the final database, the DEF and the
+netlist are those of 1.0. The release record of 1.0.1 gives the pin loads
+of the clean-clone run.

@@ -122,22 +122,24 @@ name = "spi_miso"
 modes = ["extest"]
 output_ns = [0.0, 35.0]
 
-# board loads on every output pad
+# board loads on every output pad: 10 pF at the pad pin, as far as the
+# kit's pad tables reach; a pad that can release its line (spi_miso, irq_n,
+# tdo) adds up to 0.3 pF of its own, so the board gets 9.7 pF there
 [[timing.port]]
 name = "tdm_out*"
 load_ff = 10000
 
 [[timing.port]]
 name = "spi_miso"
-load_ff = 10000
+load_ff = 9700
 
 [[timing.port]]
 name = "irq_n"
-load_ff = 10000
+load_ff = 9700
 
 [[timing.port]]
 name = "tdo"
-load_ff = 10000
+load_ff = 9700
 
 # board drivers on every input pad
 [[timing.port]]

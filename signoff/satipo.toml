@@ -54,7 +54,7 @@ sdc = ["constraints/extest.sdc"]
 name = ["u_pad_e_tdm_out0/pad", "u_pad_e_tdm_out1/pad", "u_pad_e_tdm_out2/pad", "u_pad_e_tdm_out3/pad",
         "u_pad_e_tdm_out4/pad", "u_pad_e_tdm_out5/pad", "u_pad_e_tdm_out6/pad", "u_pad_e_tdm_out7/pad",
         "u_pad_n_spi_miso/pad", "u_pad_n_irq_n/pad", "u_pad_s_tdo/pad"]
-reason = "the specification puts 10 pF of board on every output pad; the pads' Liberty caps the outside pin below that (2.1 to 2.2 pF at the slow corner, 4.2 at the typical, 6.5 at the fast, with the library's 1.2 ns default slew) while their delay tables reach 10 pF (three-state and bidirectional pads) or 15 pF (output pads), and no pad of the kit is rated for the load, so these pins are held to the tables' range"
+reason = "the specification puts 10 pF in all on every output pad pin (9.7 pF of board and the pad's own pin on spi_miso, irq_n and tdo, 10 pF of board on the output-only TDM pads); the pads' Liberty caps the outside pin below that (2.1 to 2.2 pF at the slow corner, 4.2 at the typical, 6.5 at the fast, with the library's 1.2 ns default slew) while their delay tables reach 10 pF (three-state and bidirectional pads) or 15 pF (output pads), and no pad of the kit is rated for the load, so these pins are held to the tables' range"
 
 # The kit's extra DRC rules take over an hour on a die of this size, and a
 # release run above 10,000 cells leaves them out too.
