@@ -6,12 +6,12 @@ VIEWS_JOBS ?= 4
 VIEWS_PARASITICS ?= build/signoff/satipo/parasitics
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift capture bist extest
-VIEWS_COMMIT = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
+VIEWS_COMMIT = $(shell git rev-parse HEAD)
 
 VIEWS_INPUTS = $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def \
                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef)
 
-# Liberty of each corner: cells, pads (the extra_lib of signoff/satipo.toml)
+# Liberty of each corner: cells, pads (the extra_lib of signoff/satipo.common.toml)
 # and macros, and the role that board.sdc takes its host-line edges from.
 # The kit's fast SRAM views are characterized at -55 C.
 VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -29,24 +29,36 @@ VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads 1
 VIEWS_NETLIST = $(VIEWS_DIR)/netlist/satipo_chip.v
 VIEWS_SVF = $(VIEWS_DIR)/test/satipo_chip_walking_ones.svf
 VIEWS_SCAN = $(VIEWS_DIR)/test/satipo_chip_scan.txt
+VIEWS_MODEL_SDC = $(VIEWS_WORK)/func_model.sdc
+VIEWS_MASTERS = $(VIEWS_WORK)/final_masters.txt
+
+# Cells of the netlist views: the LEFs that the layout was built with, and
+# the kit's CDL, each SRAM macro in its own deck
+VIEWS_LEFS = $(VIEWS_PLATFORM)/lef/sg13g2_tech.lef $(VIEWS_PLATFORM)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+VIEWS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEWS_CDL = $(VIEWS_KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(VIEWS_KIT)/sg13g2_io/cdl/sg13g2_io.cdl
+VIEWS_MACRO_CDL = $(foreach macro,$(VIEWS_MACROS),$(VIEWS_KIT)/sg13g2_sram/cdl/$(macro).cdl)
 
 # Read-back sessions in OpenSTA, one for each mode and corner
 VIEWS_TIMING = $(foreach mode,$(VIEWS_MODES),$(addprefix $(mode).,$(VIEWS_CORNERS)))
 
 VIEWS_ABSTRACT = $(addprefix views-read-abstract-,$(VIEWS_CORNERS))
-VIEWS_STEPS = views-layout views-scan views-test views-gds views-spef views-sdc \
+VIEWS_STEPS = views-layout views-scan views-test views-gds views-spef views-sdc views-model-sdc \
               $(addprefix views-lib-,$(VIEWS_CORNERS)) $(addprefix views-read-timing-,$(VIEWS_TIMING)) \
-              $(VIEWS_ABSTRACT) views-read-scan views-read-svf views-read-corners views-read-gds
+              $(VIEWS_ABSTRACT) views-read-scan views-read-svf views-read-corners views-read-gds \
+              views-read-physical views-read-lvs
 
 .PHONY: views views-all $(VIEWS_STEPS)
 
 # make views runs after make signoff and never builds what that wrote, so a
-# missing input stops it with the file's name.
+# missing input stops it with the file's name. A tracked file that differs
+# from the commit stops it too, unless the release run is known to rewrite it.
 views:
 	@missing=""; for file in $(VIEWS_INPUTS); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "make views: missing$$missing (make signoff writes them)"; exit 1; fi
+	@python3 flow/views/checkout.py || { echo "make views: the checkout differs from commit $(VIEWS_COMMIT)"; exit 1; }
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
-	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc test) $(VIEWS_WORK)
+	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc test) $(VIEWS_WORK)/lvs
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j $(VIEWS_JOBS) views-all || failed="$$failed views"; \
 	python3 flow/views/manifest.py $(VIEWS_DIR) --commit $(VIEWS_COMMIT) \
@@ -55,7 +67,8 @@ views:
 	echo "make views: every view written to $(VIEWS_DIR) and read back"
 
 # The shift simulation takes longest, so it comes first.
-views-all: views-read-scan views-read-corners views-read-svf views-read-gds $(addprefix views-read-timing-,$(VIEWS_TIMING))
+views-all: views-read-scan views-read-corners views-read-svf views-read-gds views-read-lvs \
+           $(addprefix views-read-timing-,$(VIEWS_TIMING))
 
 # Views from the final database
 views-layout:
@@ -63,10 +76,13 @@ views-layout:
 	    $(VIEWS_OPENROAD) flow/views/layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
 	@grep '^views:' $(VIEWS_WORK)/layout.log
 
-# One corner per session
-$(addprefix views-lib-,$(VIEWS_CORNERS)): views-lib-%:
+# One corner per session, from func.sdc without the board
+views-model-sdc:
+	python3 flow/views/sdc_view.py func --model --output $(VIEWS_MODEL_SDC)
+
+$(addprefix views-lib-,$(VIEWS_CORNERS)): views-lib-%: views-model-sdc
 	VIEWS_CORNER=$* VIEWS_LIBERTY="$(call views_liberty,$*)" SIGNOFF_ROLE=$(call views_role,$*) \
-	    VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$(VIEWS_PARASITICS)/$*.spef \
+	    VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_SDC=$(VIEWS_MODEL_SDC) VIEWS_SPEF=$(VIEWS_PARASITICS)/$*.spef \
 	    VIEWS_LIB=$(VIEWS_DIR)/lib/satipo_chip_$*.lib \
 	    $(VIEWS_OPENROAD) flow/views/liberty.tcl > $(VIEWS_WORK)/lib_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/lib_$*.log; exit 1; }
 	@grep '^views:' $(VIEWS_WORK)/lib_$*.log
@@ -98,6 +114,26 @@ views-test:
 # Read-back
 views-read-gds: views-gds
 	klayout -b -rd input=$(VIEWS_DIR)/gds/satipo_chip.gds -rd die_def=$(FLOW_DIR)/final.def -r flow/views/read_gds.py
+
+# The physical netlist in OpenROAD against final.odb. The LVS netlist goes
+# through Yosys into the SPICE that KLayout's LVS reads as its schematic.
+views-read-physical: views-layout
+	VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_NETLIST=$(VIEWS_DIR)/netlist/satipo_chip_physical.v \
+	    VIEWS_DB=$(FLOW_DIR)/final.odb VIEWS_MASTERS=$(VIEWS_MASTERS) \
+	    $(VIEWS_OPENROAD) flow/views/read_physical.tcl > $(VIEWS_WORK)/physical.log 2>&1 || { tail -20 $(VIEWS_WORK)/physical.log; exit 1; }
+	@grep '^physical:' $(VIEWS_WORK)/physical.log
+
+# write_spice leaves the top module's instances bare, outside any subcircuit,
+# so the chip is taken off as top first.
+views-read-lvs: views-read-physical
+	python3 flow/views/lvs_cells.py --cells $(VIEWS_CDL) --macros $(VIEWS_MACRO_CDL) \
+	    --lef $(filter %/bondpad_70x70.lef,$(VIEWS_LEFS)) --verilog $(VIEWS_WORK)/lvs/cells.v --spice $(VIEWS_WORK)/lvs/cells.cdl
+	yosys -q -l $(VIEWS_WORK)/lvs/yosys.log -p "read_verilog -lib $(VIEWS_WORK)/lvs/cells.v; \
+	    read_verilog $(VIEWS_DIR)/netlist/satipo_chip_lvs.v; hierarchy -check -top satipo_chip; \
+	    setattr -mod -unset top satipo_chip; write_spice -big_endian $(VIEWS_WORK)/lvs/satipo_chip.cdl" \
+	    || { tail -5 $(VIEWS_WORK)/lvs/yosys.log; exit 1; }
+	klayout -b -rd cells=$(VIEWS_WORK)/lvs/cells.cdl -rd netlist=$(VIEWS_WORK)/lvs/satipo_chip.cdl \
+	    -rd masters=$(VIEWS_MASTERS) -rd work=$(VIEWS_WORK)/lvs -r flow/views/read_lvs.py
 
 views-read-scan: views-layout views-scan
 	python3 scripts/scan_shift_sim.py --netlist $(VIEWS_NETLIST) --chains $(VIEWS_SCAN) --work $(VIEWS_WORK)/scan-sim

@@ -8,7 +8,7 @@ foreach library $::env(VIEWS_LIBERTY) {
 }
 read_db $::env(VIEWS_DB)
 
-# The SDC sets the board loads, so it is read ahead of the parasitics.
+# The SDC leaves the board's drivers, edges and loads to the model's user.
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]

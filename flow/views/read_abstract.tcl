@@ -210,7 +210,8 @@ create_clock -name tck -period 100.0 [get_ports tck]
 # With ideal clocks OpenSTA takes the model's own clock tree latency out of
 # its arcs, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-set_load 10.0 [all_outputs]
+set_load 10.0 [get_ports tdm_out*]
+set_load 9.7 [get_ports {spi_miso irq_n tdo}]
 set_input_delay 0.0 -clock bclk [get_ports tdm_in*]
 set_output_delay 0.0 -clock bclk [get_ports tdm_out*]
 set_output_delay 0.0 -clock tck [get_ports tdo]
