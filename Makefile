@@ -17,6 +17,7 @@ include tests/checks.mk
 include tests/scan.mk
 include scripts/checks.mk
 include flow/views.mk
+include eco/revb/revb.mk
 
 # function checks on the RTL
 bench:

@@ -129,3 +129,119 @@ it. Runs of the testbench are named by their plusargs (``test=...``).
        half is bit-exact in the buffer, ``*_BIST_EN`` rises 2,106 cycles after
        the first fetch (CYCLES 2,089), the writes commit in order, and no port
        sees an access at the edge before, of or after a ``*_BIST_EN`` change.
+
+Revision B
+----------
+
+The revision B section of the plan was read in the same way against the
+requirements, this interface, the released RTL, flow scripts and run records,
+and the sign-off command's rules for ECOs. The first five rows are that
+reading's findings. The last four were found while the model, cases and
+testbench of revision B were written. ``test=clip`` and ``test=jtag`` have run
+on the revision B RTL (the patched copy, see the testbench notes) and pass.
+The runs on the revision B netlist and layout named below have not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1. The chains are horizontal slices of 439 or 440 flops and may
+       differ by 8 flops (2% of the longest). About 14 new flops beside the
+       round stage fall into one slice and give 454 against 439 (3.3%).
+     - high
+     - The new flops are spread over at least four chains, at most four on
+       each, and a flop at a slice end moves to its neighbour where needed.
+     - The own scan check on the revision B database (chain lengths and
+       spread), and the shift simulation through every chain of the revision
+       B netlist.
+   * - B2. A goal on a figure that the run does not measure fails the goals
+       check on every run. ``signoff`` measures ``cells_added`` and
+       ``cells_moved``, but no chain figure and no count of the change alone.
+     - high
+     - Goals only on ``cells_moved`` (at most 0) and ``cells_added`` (at most
+       1.5 times the change's synthesized count, with its derivation). The
+       chain spread is an own check under ``make signoff``.
+     - The goals items of the ``satipo_revb`` run, and the own scan check seen
+       to fail on a chain moved past 2%.
+   * - B3. Beside the round stage the nearest clock leaves are the working
+       registers' gated branch (768 sinks). A clip counter clocked there counts
+       only in cycles that write a working register, so a frame that clips
+       without such a write loses its clips. Fourteen more sinks on a leaf
+       built for eight delay its own sinks against a skew margin of 0.12 ns.
+     - high
+     - New flops take ungated leaves of their slice's quadrant, at most about
+       eight sinks a leaf, with a new leaf buffer where needed. A chain step
+       that changes branch gets a lockup, and the tree is balanced again on
+       extracted parasitics.
+     - The own clock-tree check on the revision B layout. ``test=clip``, whose
+       programs write no working register and clip nine times in a loud frame,
+       once in a sweep frame. On the RTL it passes; a gated counter shows only
+       when it runs on the ECO netlist.
+   * - B4. ``satipo_round`` saturates inside and outputs the 32-bit word only.
+       At shift 0 an accumulator of 0x7FFFFFFF x 2^31 + 2^30 - 1 and one LSB
+       more give the same word and the same float (0x3F7FFFFF), so a flag taken
+       from the word marks the exact one as a clip. ``dst`` is known only at
+       write-back, two cycles after the round stage.
+     - medium
+     - ``satipo_round`` gets a saturate output, carried in two registers to
+       write-back. The ECO uses the synthesized saturate net and copies the
+       detection only if the netlist has none.
+     - ``test=clip``: output channels 8 and 9, and 10 and 11 at 0x80000000,
+       send the same word and only 9 and 11 count, CLIPS 9. A copy of the
+       revision B RTL with the flag taken from the word fails it with CLIPS
+       13. The model's unit test of the largest exact and smallest saturated
+       sums at every shift.
+   * - B5. With ``make signoff`` unchanged no clean run judges revision B. The
+       BSDL generator and the BSDL carry IDCODE 0x15A70001, so the BSDL check
+       fails on the revision B netlist and the views hand off version 1. The
+       open rows keyed ``satipo:`` do not cover ``satipo_revb``.
+     - medium
+     - ``make signoff`` judges 1.0.1, then applies the ECO and judges
+       ``satipo_revb``. The BSDL generator is part of the revision B patches,
+       and ``satipo_revb`` has its own open rows.
+     - The clean-clone run of ``make signoff`` with both verdicts, the BSDL and
+       walking-ones checks on the revision B netlist, and ``test=jtag`` on the
+       revision B RTL, which reads IDCODE 0x25A70001.
+   * - The plan's "MBIST stops programs, so no clip is counted in it" can be
+       built as a count that stops when MBIST is loaded. Loaded about 550
+       instructions into a program that still clips at instructions 1200 and
+       2047, MBIST waits for the program's end as in 1.0.1, and those two
+       clips would be lost.
+     - medium
+     - The interface says that a running program ends first and its clips
+       count. No clip is counted under MBIST because no program starts.
+     - ``test=clip`` loads MBIST 544 instructions into a loud program with
+       ``CTRL.RUN`` left set: CLIPS 9 after March C-, CLIP kept.
+   * - A clip in the last instruction reaches write-back in the program's last
+       cycle, the cycle in which ``CLIPS`` is taken. A capture of the count
+       before that cycle's clip loses it.
+     - medium
+     - ``CLIPS`` holds every clip of its program, the last cycle's included
+       (interface, Control store and sequencer).
+     - ``test=clip``: instruction 2047 of the loud frames clips in cycle 2059
+       of 2060. A copy of the revision B RTL that captures the count before
+       the increment fails it with CLIPS 8.
+   * - ``signoff`` runs the bench from the project's root, where the released
+       bench reads ``tests/cases``, and the design description of the patched
+       copy was written from the released one. The revision B bench would then
+       judge the revision B RTL against the release's cases, which carry no
+       clip counts, and never run ``test=clip``.
+     - medium
+     - The bench reads the cases beside its own ``tb`` folder, and the copy's
+       design description is written from the copy's own, which names
+       ``test=clip``.
+     - ``test=clip`` reads ``tests/cases/clip``, which only the copy holds.
+   * - A host that reads ``CLIPS`` at the end of a 10 MHz burst from ``MACS``,
+       started at frame position 40, takes it about 17.7 us after the frame
+       edge, 0.5 us before the next program of 2,104 cycles from the edge
+       ends, and then reads that program's count. ``MACS``, ``CYCLES`` and
+       ``HOLDS`` hide this, because every program gives the same figures.
+     - low
+     - The bench reads ``CLIPS`` alone first. ``CLIPS`` holds the last
+       completed program, so a host must read it before the next program ends.
+     - Every case run reads ``CLIPS`` at frame position 40 and compares it with
+       the model's count of the case's last program.

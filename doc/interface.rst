@@ -7,6 +7,28 @@ cycle of the 115.2 MHz core clock. This document gives everything that can be
 seen at the pins and in the host-visible registers. The testbench and the
 reference model are written from it.
 
+Revisions
+---------
+
+Release 1.0.1 is the released chip. Revision B is the same chip with a clip
+indication added, so that a console can show a clip light for each chip.
+It tells the host when a result saturated on its way to the output buffer, with
+a sticky flag, a count per program and an interrupt enable. Everything else is
+unchanged in revision B, including the instruction set, every result and every
+timing in this document. Items that only revision B has are marked
+"revision B" below.
+
+==========  ==========  ==========================================================
+revision    IDCODE      clip indication
+==========  ==========  ==========================================================
+1.0.1       0x15A70001  none: ``CTRL`` bit 3 and ``STATUS`` bit 8 read 0, and word
+                        0x2007 is unmapped and reads 0
+B           0x25A70001  ``STATUS.CLIP``, ``CLIPS`` at 0x2007, ``CTRL.IRQ_CLIP_EN``
+==========  ==========  ==========================================================
+
+The host tells the two apart by the version field of IDCODE (bits 31:28),
+read through the TAP. The ``ID`` register reads 0x53445031 on both.
+
 Pins
 ----
 
@@ -116,6 +138,17 @@ Arithmetic, for each instruction in order of issue:
 The accumulator and the working registers are cleared by ``rst_n``. The
 accumulator is not cleared at the start of a program.
 
+A result clips when ``dst`` is 6 (output buffer) and ``sat32`` changed its
+value, that is when the shifted sum lies outside -2^31 .. 2^31 - 1 (revision B).
+A result that rounds to exactly 0x7FFFFFFF or 0x80000000 is not a clip,
+although it is written as the same word. For example, at shift 0 an accumulator
+of 0x7FFFFFFF x 2^31 + 2^30 - 1 gives 0x7FFFFFFF exactly and is no clip, and
+one more LSB gives 2^31, which saturates to 0x7FFFFFFF and is a clip. Both are
+sent as 0x3F7FFFFF. Saturation of the accumulator or of ``f2i`` alone is no
+clip, and neither is a saturated result for any other destination. An
+instruction with op 0 or 5 to 7 and ``dst`` 6 clips when the accumulator that
+it stores saturates in ``sat32``.
+
 Pipeline rules
 --------------
 
@@ -205,6 +238,15 @@ last write-back. ``MACS`` counts the instructions retired. The generator
 pointers advance when a program ends: ``ptr`` becomes ``ptr - 1``, or
 ``length - 1`` from 0.
 
+In revision B each program also counts its clips from 0. A clip is counted in
+the cycle in which its result reaches write-back (``t + 8`` for an instruction
+issued in cycle ``t``), whether its write then goes to memory or waits in the
+write-back buffer. Each clip sets ``STATUS.CLIP``. A channel written twice
+with clipped results counts twice. When the program ends, its count is taken
+into ``CLIPS`` in the same way as ``MACS`` and ``CYCLES``, so ``CLIPS`` holds 0
+to 2,048. The last write-back of a program comes at or before its last cycle,
+so every clip of a program is in its ``CLIPS``.
+
 Host interface (SPI)
 --------------------
 
@@ -256,14 +298,17 @@ Registers:
 address  name         access  bits
 =======  ===========  ======  =====================================================
 0x2000   ``ID``       R       0x53445031
-0x2001   ``CTRL``     RW      0 ``RUN``, 1 ``IRQ_OVERRUN_EN``, 2 ``IRQ_QOVF_EN``
+0x2001   ``CTRL``     RW      0 ``RUN``, 1 ``IRQ_OVERRUN_EN``, 2 ``IRQ_QOVF_EN``,
+                              3 ``IRQ_CLIP_EN`` (revision B)
 0x2002   ``STATUS``   R, W1C  0 ``OVERRUN``, 1 ``QOVF`` (both sticky, write 1 to
                               clear), 2 ``RUNNING``, 3 ``HALF`` (of the last program
-                              started), 6:4 queue entries (0 to 4), 7 ``BIST``
+                              started), 6:4 queue entries (0 to 4), 7 ``BIST``,
+                              8 ``CLIP`` (revision B, sticky, write 1 to clear)
 0x2003   ``MACS``     R       instructions retired by the last completed program
 0x2004   ``CYCLES``   R       cycles of the last completed program
 0x2005   ``FRAMES``   R       programs started since reset
 0x2006   ``HOLDS``    R       held cycles of the last completed program
+0x2007   ``CLIPS``    R       clips of the last completed program (revision B)
 0x2010   ``AG0_BASE`` RW      8:0, queued write
 0x2011   ``AG0_LEN``  RW      8:0, 0 means 512, queued write
 0x2012   ``AG0_PTR``  RW      8:0, queued write
@@ -277,8 +322,8 @@ memory or register in cycles in which no program is running and memory BIST
 is not active, one per cycle, in the order written. A write that commits in
 the cycle of the input-ready event that starts a program is seen by that
 program. A write that finds the queue full is dropped and sets
-``STATUS.QOVF``. ``irq_n`` is driven low while ``OVERRUN & IRQ_OVERRUN_EN`` or
-``QOVF & IRQ_QOVF_EN`` holds.
+``STATUS.QOVF``. ``irq_n`` is driven low while ``OVERRUN & IRQ_OVERRUN_EN``,
+``QOVF & IRQ_QOVF_EN`` or, in revision B, ``CLIP & IRQ_CLIP_EN`` holds.
 
 Requests that meet
 ------------------
@@ -306,6 +351,18 @@ memory BIST against operation                       no program starts, no queued
 EXTEST against the core's outputs                   the pins follow the boundary register; the core
                                                     runs on unseen, with its TDM inputs at 0 and
                                                     its SPI inputs idle (``spi_cs_n`` high)
+a flag's event and a host write of 1 to that flag   the flag stays set: the event wins, for
+in one cycle                                        ``OVERRUN``, ``QOVF`` and (revision B) ``CLIP``
+a clip in the last instruction of a program and     the clip is in that program's ``CLIPS``
+the capture of ``CLIPS`` (revision B)
+``rst_n`` alone while a program clips (revision B)  ``CLIP``, ``CLIPS`` and the running count are
+                                                    cleared and the program is abandoned, so
+                                                    ``CLIPS`` reads 0 until a program completes
+                                                    after the reset
+MBIST loaded with ``CLIP`` set (revision B)         ``CLIP`` keeps its value and ``irq_n`` follows
+                                                    it; a running program ends first and its
+                                                    clips count; no program runs under MBIST, so
+                                                    ``CLIPS`` keeps its count
 ==================================================  ==================================================
 
 JTAG
@@ -325,8 +382,9 @@ MBIST         1000    memory BIST                     13
 BYPASS        1111    bypass (and every other code)   1
 ============  ======  ==============================  =========
 
-IDCODE is selected after Test-Logic-Reset. Its value is 0x15A70001: version 1,
-part number 0x5A70, manufacturer field 0, and bit 0 set.
+IDCODE is selected after Test-Logic-Reset. Its value is 0x25A70001 on
+revision B and 0x15A70001 on release 1.0.1: version 2 or 1, part number 0x5A70,
+manufacturer field 0, and bit 0 set.
 
 Boundary register, bit 0 nearest ``tdo`` (shifted out first):
 

@@ -320,3 +320,52 @@ about 150 cells. So ``satipo_chip`` sets ``WORK_REGS`` to 24, the top of its
 range, which gives 28,024 logic cells (30,034 with buffers and ties). That is
 still about 3,000 short of the estimate. We neither pad the design nor cut a
 function to reach it. The placed count is in the runs table.
+
+Revision B
+----------
+
+Revision B adds the clip indication of the interface specification to the
+routed database of release 1.0.1, as an ECO. The RTL, bench, model, cases
+and BSDL generator change only as patches in ``eco/revb/``, which make
+applies to a copy under ``build/revb/src``, so ``make`` still rebuilds 1.0.1
+exactly. The sign-off level is ``satipo_revb`` (``signoff/satipo_revb.toml``),
+with the same limits and settings as ``satipo`` and a ``[frozen]`` table whose
+start is the final database of 1.0.1.
+
+The round stage saturates internally, and an exact 0x7FFFFFFF looks the same
+as a saturated result, so ``satipo_round`` gets a ``saturate`` output. Two
+registers carry it beside the result, ``fixed_saturate`` at the end of RS and
+``result_saturate`` at the end of CV, to write-back, where ``dst`` is known.
+The released netlist already has the round stage's ``fits`` net, which
+selects the 32 result multiplexers, so the ECO takes its inverse and copies
+no detection logic into the accumulator's loop.
+
+=====================  ==============  =======================================
+registers              flops           module
+=====================  ==============  =======================================
+``fixed_saturate``,    2               ``satipo_mac``
+``result_saturate``
+``clip_count``         12              ``satipo_sequencer``, counts at write-back
+``clip_total``         12              ``satipo_sequencer``, ``CLIPS``
+``clip_flag``          1               ``satipo_host_regs``, ``STATUS.CLIP``
+``ctrl[3]``            1               ``satipo_host_regs``, ``IRQ_CLIP_EN``
+=====================  ==============  =======================================
+
+Synthesized with the released settings, the patched RTL has 177 more cells
+in the modules whose RTL changed (sequencer 111, write-back 44, host
+registers 19, MAC 2, round 1; the TAP and the core are only rewired), and
+28 more flops. The whole netlist grows by 200, because synthesis also
+renames and remaps 23 cells of unchanged modules, which the ECO leaves
+alone. The ECO adds the change's cells, a few clock leaf buffers and
+lockups, and repair buffers, so its ``cells_added`` goal is 1.5 x 177 = 265.
+No cell of 1.0.1 may move (``cells_moved`` at most 0).
+
+The chains are horizontal slices of 439 or 440 flops, and the spread may be
+at most 2% of the longest, 8 flops. The 28 new flops would fall into one or
+two slices beside the MAC and the sequencer, so they are spread over at
+least four chains with at most four on each, and stitched into each chain in
+placement order. Each new flop is clocked from an ungated leaf of its
+slice's quadrant with at most about eight sinks, never from the working
+registers' gated branch, whose clock runs only when that word is written.
+A chain step that changes branch gets a lockup. The tree is balanced again
+on extracted parasitics, since the skew margin is 0.12 ns.
