@@ -162,8 +162,8 @@ pins                       board limit    pad pin's own capacitance    notes
 =========================  =============  ===========================  ==========================================
 ``tdm_out[7:0]``           10 pF          none (output-only pad)       4.7 to 5.7 ns of pad delay at the slow
                                                                        corner
-``tdo``                    9.7 pF         0.23 to 0.25 pF              three-state pad
-``spi_miso``, ``irq_n``    9.7 pF         0.26 to 0.27 pF              bidirectional pads on lines shared by up
+``tdo``                    9.7 pF         0.24 to 0.25 pF              three-state pad
+``spi_miso``, ``irq_n``    9.7 pF         0.28 to 0.29 pF              bidirectional pads on lines shared by up
                                                                        to sixteen chips. As an input the line is
                                                                        driven by another chip's
                                                                        ``sg13g2_IOPadInOut16mA``, with the edges
@@ -172,8 +172,10 @@ every other input          driven by      --                           0.2 to 1.
                            ``buf_4``                                   slow corner
 =========================  =============  ===========================  ==========================================
 
-The pin capacitances are the kit's Liberty figures for pin ``pad`` (fast to
-slow corner). The edges on the shared lines are the other chip's pad output
+The pin capacitances are the largest that the timer takes from the kit's
+Liberty for pin ``pad``, at the fast and the slow corner. With them the
+three pins carry 9.98 to 9.99 pF in the release 1.0.1 sign-off run, and each
+TDM output pin exactly 10 pF. The edges on the shared lines are the other chip's pad output
 transition at 10 pF at its own pin, taken from its Liberty (arc from ``c2p``)
 at the corner being timed.
 
@@ -197,19 +199,18 @@ segment within
 
 .. code-block:: none
 
-   C_trace + C_other + 0.28 pF x (n - 1)  <=  9.7 pF
+   C_trace + C_other + 0.29 pF x (n - 1)  <=  9.7 pF
 
-where ``n`` is the number of chips on the segment, 0.28 pF is one idle
-``sg13g2_IOPadInOut16mA`` pin rounded up from 0.273 pF (slow corner, falling
-edge), and ``C_other`` is everything else on the segment: the host's pin,
+where ``n`` is the number of chips on the segment, 0.29 pF is one idle
+``sg13g2_IOPadInOut16mA`` pin at the slow corner, and ``C_other`` is everything else on the segment: the host's pin,
 a buffer's input, a test point or a connector. A 50 ohm microstrip on FR-4,
 with an effective permittivity of about 3.3, carries
 C = sqrt(3.3) / (c x 50 ohm), about 1.2 pF per cm.
 
-A sixteen-chip console on one segment spends 15 x 0.28 = 4.2 pF on the
-other pads alone, which leaves 5.5 pF for the host's pin and the trace. With
+A sixteen-chip console on one segment spends 15 x 0.29 = 4.35 pF on the
+other pads alone, which leaves 5.35 pF for the host's pin and the trace. With
 a host pin of 5 pF (an example; take the figure from the host's data sheet)
-only 0.5 pF, or about 4 mm of trace, is left, so such a board can't keep the
+only 0.35 pF, or about 3 mm of trace, is left, so such a board can't keep the
 line on one segment. It must split the line into segments that each meet the
 rule and join them by a buffer:
 
@@ -218,9 +219,9 @@ rule and join them by a buffer:
 - ``irq_n``: each segment keeps its own pull-up, and an open-drain buffer (or
   a gate that ANDs the segments' lines) drives the host's interrupt input.
 
-Four segments of four chips, for example, spend 3 x 0.28 = 0.84 pF on pads
-and about 4 pF on the buffer's input, which leaves 4.8 pF, or about 4 cm of
-trace, on each segment. The buffer's delay adds to the read timing that the
+Four segments of four chips, for example, spend 3 x 0.29 = 0.87 pF on pads
+and about 4 pF on the buffer's input (an example again), which leaves
+4.8 pF, or about 4 cm of trace, on each segment. The buffer's delay adds to the read timing that the
 host sees. ``spi_miso`` is specified valid 40 ns after the falling
 ``spi_sclk`` edge (Satipo-DSP interface, Host interface), while the high and low
 phases may be as short as 45 ns. At that speed the buffer and the host's
@@ -543,8 +544,8 @@ SDC.
 What is not signed off or not checked
 -------------------------------------
 
-The chip is not signed off. The sign-off run of release 1.0 ended SIGNOFF
-OPEN on the first two rows below, with DRC and LVS clean and timing met in
+The chip is not signed off. The sign-off run of release 1.0.1 ended SIGNOFF
+OPEN on the first row below, with DRC and LVS clean and timing met in
 every mode and corner (README, Status). The items below are what an
 integrator should know.
 

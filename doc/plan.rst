@@ -137,7 +137,7 @@ Every output pad pin sees 10 pF in all, which is where the kit's pad tables
 end, and every input is driven by ``sg13g2_buf_4``. The board's share is
 counted at the chip's pin. The output-only TDM pads add nothing of their own,
 so the board may put 10 pF on each ``tdm_out`` pin. The pads that can release
-a line add their own pin capacitance, 0.27 pF on the bidirectional
+a line add their own pin capacitance, up to 0.29 pF on the bidirectional
 ``sg13g2_IOPadInOut16mA`` (``spi_miso``, ``irq_n``) and 0.25 pF on the
 three-state ``sg13g2_IOPadTriOut16mA`` (``tdo``) at the slow corner, so the
 board gets 9.7 pF on those three pins. The constraints give each output its

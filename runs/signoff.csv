@@ -13,7 +13,7 @@ satipo,exceptions,44
 satipo,hold_slack_ns,0.05307
 satipo,max_delays_ns,8.68
 satipo,period_ns,8.68
-satipo,power_mw,78.1351
+satipo,power_mw,78.1298
 satipo,setup_slack_ns,0.51576
 satipo,synth_cells,30035
 satipo,timed_endpoints,60990

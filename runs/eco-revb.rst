@@ -1,0 +1,171 @@
+Revision B layout ECO (draft)
+=============================
+
+Revision B adds the clip flag, the clip count, its interrupt enable and
+IDCODE version 2 to the routed final database of release 1.0.1, without
+moving or removing a start cell. ``make eco-revb`` runs it in four steps:
+
+* ``eco/revb/netlist_patch.py`` compares the flat netlist of the start with
+  the synthesis of the patched RTL and writes the patch as a table.
+* ``eco/revb/eco.tcl`` applies it, places the new cells, stitches the new
+  flops into the scan chains and clocks them, and routes the touched nets
+  incrementally.
+* The release's ECO stage (``flow/eco.tcl``, pass ``revb``) runs on the
+  extraction of that database: tree balance, repair in every mode at both
+  corners, incremental route.
+* The release's finish stage and GDS recipe write ``final.odb``, ``.def``,
+  ``.v`` and ``.gds`` into ``$(REVB_DIR)/flow``.
+
+The start was the rebuilt 1.0.1 database. Its ``final.odb``, ``final.def``, ``final.v`` and ``scan_chains.txt`` are byte
+for byte those of release 1.0 (``cmp``), so the trial runs on 1.0 stand
+for 1.0.1 as well. The synthesis came from ``make revb-sources revb-synth``
+with ``eco/revb/rtl.patch`` as it stood at 04:40 UTC.
+
+Netlist change
+--------------
+
+Both netlists are linked flat by OpenROAD, so the names are the layout's.
+Registers are matched by name. Six numbered registers of ``u_agen``
+(``_2522_`` to ``_2527_``) changed their numbers in the new synthesis and
+are matched by their output nets (``generator_pointer``). Every net of both
+netlists gets a signature from 5,120 vectors, four random blocks of
+different densities and a block of directed vectors. The directed vectors
+come from Yosys: for each register input whose function changed, one input
+on which old and new differ, and each one-bit neighbour of it. Random
+vectors alone never hit the full host address decode of word 0x2007, and
+the first version missed all twelve changed read bits. A net of the
+synthesis is taken from the start where a start net has the same
+signature and the same support.
+
+The synthesis has 28 new registers and no removed one. Fifteen inputs of
+start registers changed function. The patch for each is the cheapest of
+three kinds:
+
+=================================  ===================================================
+input                              patch
+=================================  ===================================================
+``host_read_data[0..7, 9..11]``    an ``a21o`` for each bit ORs ``clips[i]`` in under
+                                   the decode of word 0x2007, which all bits share
+``host_read_data[3]``              a second ``a21o`` for ``ctrl[3]`` under the decode
+                                   of word 0x2001
+``host_read_data[8]``              copy of the new cone (27 cells) for ``clips[8]``
+                                   and ``STATUS.CLIP``
+``irq``                            a ``nand2b`` joins the new term to the old net
+``identification[28]``, ``[29]``   copy of the new cone, 3 cells each (IDCODE
+                                   0x25A70001)
+=================================  ===================================================
+
+A decode is an AND of host address register outputs, built from NOR and
+AND gates. Its literals are the inputs whose flip, on a directed vector
+that reads the new register, turns the new function to 0 after every
+input that the case does not need has been set to 0. The eleven read bits
+that join this way take an ``a21o`` each (two for bit 3) and the shared
+decodes, where copies of their new cones would take 210 cells.
+
+The saturate flag already exists in the routed netlist: net
+``u_core/u_mac/u_round/_138_`` is its complement, so ``fixed_saturate``
+takes it through one inverter and no detection is copied. The new
+registers' cones are copied down to start nets (99 cells in
+``u_sequencer`` for the two 12-bit counts). A start net that would pass
+eight loads gets buffers for its new loads, and where it was full already
+its nearest start loads go behind them too (18 buffers, 9 start pins
+moved). The ``irq`` gate keeps the start's net in front of that input, hold
+cells included.
+
+The patch is then checked input by input: Yosys proves each input of the
+changed and new registers in the patched start equal to the synthesis
+(``86 proved equal to the synthesis by SAT, 0 not``). The check was seen to
+fail once: with the ``irq`` gate swapped for a ``nor2b`` the run stopped on
+``MISMATCH u_core/u_host/irq$_DFF_PN0_/D``. That bad case is not kept in
+``tests/cases``. Three start gates lose every load: the old driver of
+``host_read_data[8]`` and the two hold cells that stood in front of
+``identification[28]`` and ``[29]``. They stay in place, so ``[frozen]``
+placement needs no entry for them.
+
+Placement, scan and clock
+-------------------------
+
+Each new cell starts at the mean of the start cells that it joins and is
+legalized with every start cell locked (largest move 88 um). No start
+cell moved.
+
+The new flops sit in the north-east quadrant around the sequencer, where
+only the four north chains have steps, and at most four may join a chain.
+Each flop is offered every chain step without a lockup, at the cost of the
+wire it adds plus 50 um for each lockup it needs. The cheapest offers give
+each flop a chain, and each chain takes its new flops as one run in the
+step where the run costs least. The runs of chains 1 to 4 go in between
+working registers, which hang on the clock-gate branch, so each starts and
+ends with a lockup (eight in all, gate on the launching flop's clock
+net). The chains are 439 and 444 flops, a spread of 1.13%.
+
+The new flops are clocked from ungated leaves of the north-east tap: three
+on an existing leaf with room (at most eight inputs, lockup gates
+counted) and the rest on four new ``sg13g2_buf_8`` leaves. A new leaf hangs
+on a net that already feeds leaves, so that its flops arrive with their
+neighbours (on run 4's edit, 2.52 to 2.68 ns at the slow corner against
+2.39 to 2.97 ns for the start's sinks). The first version hung them on any net
+above the leaves, and seven flops arrived 0.05 ns ahead of every start
+sink.
+
+Results
+-------
+
+Run 5, with our own extraction by ``flow/extract.tcl`` and ``make
+revb-timing`` (every mode, slow corner at 1.12 and fast at 0.88 times the
+capacitance, as the ECO stage times them).
+On the start, the same extraction and timing give signoff's release
+figures (setup +0.516 ns, hold +0.053 ns), and our clock-tree check gives
+the release's 0.480 ns. At the typical corner revision B reads 0.317 ns of
+skew, where the release record gives 0.310 ns.
+
+=========================================  ==================  ==================
+figure                                     start (1.0.1)       revision B
+=========================================  ==================  ==================
+setup WNS, func/capture/bist/extest, slow  +0.516 ns           +0.505 ns
+setup WNS, shift, slow                     +2.035 ns           +2.022 ns
+setup WNS, fast, every mode but shift      +3.063 ns           +3.007 ns
+hold WNS, slow                             +0.289 ns           +0.263 ns
+hold WNS, fast                             +0.053 ns           +0.085 ns
+clk skew, slow / fast                      0.480 / 0.216 ns    0.481 / 0.234 ns
+clk insertion, slow                        2.811 ns            2.839 ns
+scan chains                                439, 440 x 7        439, 444 x 7
+lockups, crossing steps covered            24 of 24            32 of 32
+=========================================  ==================  ==================
+
+Against the start DEF, 231 cells were added (188 from the patch, of them
+28 flops and 18 fanout buffers; 8 lockups with their ties; 4 leaf buffers;
+from the ECO stage 17 fanout buffers, 3 skew buffers, 2 clock-pin buffers
+and a diode). None was removed, resized or moved, fill cells aside. The
+wires of 233 start nets changed and 230 nets are new. The ECO stage put
+its three skew buffers ahead of the north half of the H-tree, of a
+release skew buffer and of the port A gate of ``u_aout`` (walk figure
+0.605 to 0.491 ns) and needed no hold cell. The edit's detailed route and the ECO stage's
+both ended with no marker and no antenna violation. ``make scan-sim`` on
+the revision B netlist and chain table ended with ``SCAN PASS`` (eight
+chains, 2,253 bits each). The remaining timing violations are the three
+pad slews that the start has too (``irq_n``, ``spi_miso``, ``tdo``).
+
+Run times on this machine, 4 threads and 8 for detailed routing: synthesis
+0.5 min, flat link and patch 0.3, edit and incremental route 7, extraction
+1, ECO stage 5.5, finish 0.2, GDS 11, timing 1, so about 26 minutes.
+
+Not met or not checked
+----------------------
+
+* signoff was not run on the result, so ``frozen``, ``equiv``, routing,
+  DRC and LVS are open. The patch was proved equal to the synthesis only at
+  the inputs of the changed and new registers.
+* The finish stage fills the whole core again. About 280 fill cells went
+  and several kept their ``FILLER_*`` names with another size. Whether
+  ``[frozen]`` placement reads those as changed cells is not known.
+* The runs into chains 1 to 3 cross from the north-east group to the
+  working registers and add 0.2 to 0.73 mm of scan wire a chain.
+* ``host_read_data[8]`` takes a 27-cell copy, since no decode for both
+  ``STATUS.CLIP`` and ``CLIPS[8]`` was found, and the three dead start gates
+  stay in the layout.
+* The ECO stage's setup repair runs only in the release's first pass, so
+  this pass repaired hold, slew, load and fanout only. Ten of its fanout
+  buffers split once more nets that each release pass split too.
+* All figures are from one extraction with the platform's rules scaled per
+  corner, and the trial runs 2 to 4 only served to find the faults above.
