@@ -18,6 +18,7 @@ include tests/scan.mk
 include scripts/checks.mk
 include flow/views.mk
 include eco/revb/revb.mk
+include eco/revb/layout.mk
 
 # function checks on the RTL
 bench:

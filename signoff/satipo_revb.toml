@@ -31,3 +31,8 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 265
+
+[[allow]]
+what = "latch"
+names = ["revb_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) that the ECO puts at the chain steps between clock branches where the new flops join the chains; they feed only scan inputs"
