@@ -19,6 +19,7 @@ include scripts/checks.mk
 include flow/views.mk
 include eco/revb/revb.mk
 include eco/revb/layout.mk
+include eco/revb/checks.mk
 
 # function checks on the RTL
 bench:
@@ -48,9 +49,10 @@ mutants:
 early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early -j $(THREADS)
 
-# landing checks: the function side and the layout side side by side
+# landing checks: the function side, the layout side and revision B's
+# patched copy side by side
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout ci-revb
 
 ci-function:
 	$(MAKE) model-check
@@ -64,14 +66,16 @@ ci-layout:
 	$(MAKE) check_floorplan
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off run,
-# then the own checks on the final netlist and layout (SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv)
+# then the own checks on the final netlist and layout, then the same for
+# revision B on the ECO database (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv for both levels)
 signoff: finish
 	failed=""; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || failed="$$failed signoff"; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) bsdl extest xcheck mbist-jtag CHECKS_DESIGN="$(FLOW_DIR)/final.v tests/scan/physical_cells.v" || failed="$$failed netlist-sims"; \
 	$(MAKE) own-checks OWN_SPEF_DIR=build/signoff/satipo/parasitics || failed="$$failed own-checks"; \
+	$(MAKE) signoff-revb || failed="$$failed revb"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -4,6 +4,7 @@ VIEWS_DIR ?= build/views
 VIEWS_WORK ?= build/views-work
 VIEWS_JOBS ?= 4
 VIEWS_PARASITICS ?= build/signoff/satipo/parasitics
+VIEWS_BSDL ?= bsdl/satipo_chip.bsd
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func shift capture bist extest
 VIEWS_COMMIT = $(shell git rev-parse HEAD)
@@ -108,7 +109,7 @@ views-sdc:
 	done
 
 views-test:
-	cp bsdl/satipo_chip.bsd $(VIEWS_DIR)/test/satipo_chip.bsd
+	cp $(VIEWS_BSDL) $(VIEWS_DIR)/test/satipo_chip.bsd
 	python3 scripts/walking_ones.py $(VIEWS_DIR)/test/satipo_chip.bsd $(CHECKS_PULL_UP) --output $(VIEWS_SVF)
 
 # Read-back
