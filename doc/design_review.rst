@@ -139,7 +139,9 @@ and the sign-off command's rules for ECOs. The first five rows are that
 reading's findings. The last four were found while the model, cases and
 testbench of revision B were written. ``test=clip`` and ``test=jtag`` have run
 on the revision B RTL (the patched copy, see the testbench notes) and pass.
-The runs on the revision B netlist and layout named below have not run yet.
+The runs on the revision B netlist and layout named below ran on one
+working-tree build of the ECO (run record Revision B layout ECO) and pass;
+the clean-clone release run of both levels has not been made.
 
 .. list-table::
    :header-rows: 1

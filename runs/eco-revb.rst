@@ -1,5 +1,5 @@
-Revision B layout ECO (draft)
-=============================
+Revision B layout ECO
+=====================
 
 Revision B adds the clip flag, the clip count, its interrupt enable and
 IDCODE version 2 to the routed final database of release 1.0.1, without
@@ -16,10 +16,16 @@ moving or removing a start cell. ``make eco-revb`` runs it in four steps:
 * The release's finish stage and GDS recipe write ``final.odb``, ``.def``,
   ``.v`` and ``.gds`` into ``$(REVB_DIR)/flow``.
 
-The start was the rebuilt 1.0.1 database. Its ``final.odb``, ``final.def``, ``final.v`` and ``scan_chains.txt`` are byte
-for byte those of release 1.0 (``cmp``), so the trial runs on 1.0 stand
-for 1.0.1 as well. The synthesis came from ``make revb-sources revb-synth``
-with ``eco/revb/rtl.patch`` as it stood at 04:40 UTC.
+The start was the rebuilt 1.0.1 database. Its ``final.odb``, ``final.def``,
+``final.v`` and ``scan_chains.txt`` are byte for byte those of releases 1.0
+and 1.0.1 (``cmp``), so the trial runs on 1.0 stand for 1.0.1 as well.
+
+The figures under Sign-off below come from one build in the working tree,
+not from a clean clone: ``make eco-revb revb-timing`` at commit ``5cde387``
+on that start (24 minutes), then ``signoff run signoff/satipo_revb.toml
+--record`` and the own checks of ``make signoff-revb`` on its result. The
+clean-clone release run of ``make signoff``, which now judges both levels,
+has not been made.
 
 Netlist change
 --------------
@@ -108,57 +114,105 @@ neighbours (on run 4's edit, 2.52 to 2.68 ns at the slow corner against
 above the leaves, and seven flops arrived 0.05 ns ahead of every start
 sink.
 
-Results
--------
+Sign-off
+--------
 
-Run 5, with our own extraction by ``flow/extract.tcl`` and ``make
-revb-timing`` (every mode, slow corner at 1.12 and fast at 0.88 times the
-capacitance, as the ECO stage times them).
-On the start, the same extraction and timing give signoff's release
-figures (setup +0.516 ns, hold +0.053 ns), and our clock-tree check gives
-the release's 0.480 ns. At the typical corner revision B reads 0.317 ns of
-skew, where the release record gives 0.310 ns.
+``signoff run signoff/satipo_revb.toml --record`` on the ECO database::
 
-=========================================  ==================  ==================
-figure                                     start (1.0.1)       revision B
-=========================================  ==================  ==================
-setup WNS, func/capture/bist/extest, slow  +0.516 ns           +0.505 ns
-setup WNS, shift, slow                     +2.035 ns           +2.022 ns
-setup WNS, fast, every mode but shift      +3.063 ns           +3.007 ns
-hold WNS, slow                             +0.289 ns           +0.263 ns
-hold WNS, fast                             +0.053 ns           +0.085 ns
-clk skew, slow / fast                      0.480 / 0.216 ns    0.481 / 0.234 ns
-clk insertion, slow                        2.811 ns            2.839 ns
-scan chains                                439, 440 x 7        439, 444 x 7
-lockups, crossing steps covered            24 of 24            32 of 32
-=========================================  ==================  ==================
+    SIGNOFF OPEN satipo_revb (not signed off): 29 passed; open: routing;
+    not applicable: rebuilt, levels, faults, record
+
+The open item is the ``top_layer`` item of ``routing``, the same fault of
+the check as on ``satipo`` (the 32 signal ports on the TopMetal2 bond pads),
+listed as ``satipo_revb:routing:top_layer``. ``frozen`` passed with 0
+changes to ports, pins, pin order, outline and placement, ``equiv`` proved
+all 3,685 registers' next states, the clocks and resets, and the macro
+inputs equal to the resynthesized patched RTL, and ``goals`` passed on
+``cells_moved`` (0, at most 0) and ``cells_added`` (229, at most 265). The
+first run of the level also failed ``structure`` on the eight new lockups,
+which were not yet named under ``[[allow]]``; they now are.
+
+==========================================  ======================  ======================
+figure                                      1.0.1 (release run)     revision B
+==========================================  ======================  ======================
+cells added / removed / resized / moved                             229 / 0 / 0 / 0
+nets rerouted                                                       468
+registers (synthesis)                       3,653                   3,681
+placed cells                                40,891                  41,121
+utilization                                 52.30%                  52.41%
+setup WNS, slow: func, capture, bist,       +0.516 ns               +0.506 ns
+extest
+setup WNS, slow: shift                      +2.035 ns               +1.932 ns
+setup WNS, typical: every mode but shift    +2.494 ns               +2.401 ns
+setup WNS, fast: every mode but shift       +3.063 ns               +3.004 ns
+hold WNS, slow: func, bist, extest /        +0.324 / +0.289 ns      +0.257 / +0.257 ns
+shift, capture
+hold WNS, typical: func, extest / others    +0.180 / +0.145 ns      +0.172 / +0.172 ns
+hold WNS, fast: func, extest / others       +0.099 / +0.053 ns      +0.080 / +0.080 ns
+clock-pin slew, typical                     101.5 ps                76.5 ps
+signoff clock_skew_ns (``tck``)             1.045 ns                1.096 ns
+own skew, slow / typical / fast             0.480 / 0.310 / 0.216   0.487 / 0.322 / 0.238
+                                            ns                      ns
+own insertion, slow                         2.814 ns                2.845 ns
+chains                                      439, 440 x 7            439, 444 x 7 (1.13%)
+lockups on steps between branches           24 of 24                32 of 32
+TDM output valid, slow, worst               9.435 ns                9.448 ns
+IR, own at 1.25x, VDD / VSS                 1.86 / 2.19 mV          1.87 / 2.19 mV
+DRC / LVS                                   0 / 26 of 26            0 / 26 of 26
+IR, signoff at the load                     1.748 mV                1.754 mV
+power, BIST window                          78.13 mW                78.41 mW
+pending rows                                routing (tool)          routing (tool)
+==========================================  ======================  ======================
+
+The worst setup path is the release's, from the sequencer's
+``instruction[58]`` to the state memory's ``A_MEN``, 10 ps later. The worst
+hold path moved to ``u_writeback/entry1_data[18]`` into ``u_aout``'s
+``B_DIN[18]``. The shift setup figure is the ``tdm_fsync`` input budget,
+which the new leaf buffers on the north-east tap moved by 0.1 ns.
+
+The own checks of ``make signoff-revb`` ran on the same ECO database with
+signoff's parasitics and power, and all passed: the chains traced in the
+database (eight chains of 439 to 444 flops, 1.13%; the spread check failed
+as it must with five flops moved, at 3.34%), the shift simulation through
+every chain, the revision B BSDL (IDCODE 0x25A70001, 1,894 bits against the
+netlist), walking-ones EXTEST, the four-state check, MBIST through JTAG
+clean and with a faulty ``u_aout``, and chip, signal layers, TM2.bR, the
+clock tree in every mode and corner, TDM output valid and IR. The new
+flops' clocks come from ungated leaves of the north-east tap, and the
+clock-tree check finds a lockup on each of the 32 steps between branches.
+
+Own extraction
+--------------
+
+Run 5 of the script, with our own extraction by ``flow/extract.tcl`` and
+``make revb-timing`` (every mode, slow corner at 1.12 and fast at 0.88
+times the capacitance, as the ECO stage times them), gave the same slack
+as signoff to within a few ps (setup +0.506 ns, hold +0.080 ns on the
+working-tree build).
 
 Against the start DEF, 231 cells were added (188 from the patch, of them
 28 flops and 18 fanout buffers; 8 lockups with their ties; 4 leaf buffers;
 from the ECO stage 17 fanout buffers, 3 skew buffers, 2 clock-pin buffers
-and a diode). None was removed, resized or moved, fill cells aside. The
-wires of 233 start nets changed and 230 nets are new. The ECO stage put
-its three skew buffers ahead of the north half of the H-tree, of a
-release skew buffer and of the port A gate of ``u_aout`` (walk figure
-0.605 to 0.491 ns) and needed no hold cell. The edit's detailed route and the ECO stage's
-both ended with no marker and no antenna violation. ``make scan-sim`` on
-the revision B netlist and chain table ended with ``SCAN PASS`` (eight
-chains, 2,253 bits each). The remaining timing violations are the three
-pad slews that the start has too (``irq_n``, ``spi_miso``, ``tdo``).
+and a diode). signoff counts 229, since it leaves out the two tie cells of
+the lockups. None was removed, resized or moved. The ECO stage put its
+three skew buffers ahead of the north half of the H-tree, of a release skew
+buffer and of the port A gate of ``u_aout`` and needed no hold cell. The
+edit's detailed route and the ECO stage's both ended with no marker and no
+antenna violation.
 
 Run times on this machine, 4 threads and 8 for detailed routing: synthesis
 0.5 min, flat link and patch 0.3, edit and incremental route 7, extraction
-1, ECO stage 5.5, finish 0.2, GDS 11, timing 1, so about 26 minutes.
+1, ECO stage 5.5, finish 0.2, GDS 11, timing 1.
 
 Not met or not checked
 ----------------------
 
-* signoff was not run on the result, so ``frozen``, ``equiv``, routing,
-  DRC and LVS are open. The patch was proved equal to the synthesis only at
-  the inputs of the changed and new registers.
-* The finish stage fills the whole core again. About 280 fill cells went
-  and several kept their ``FILLER_*`` names with another size. Whether
-  ``[frozen]`` placement reads those as changed cells is not known.
+* The clean-clone release run of ``make signoff`` with both levels, and
+  ``make views`` with ``make views-revb`` from it, have not been made; the
+  figures above are from the working-tree build.
+* The finish stage fills the whole core again, so about 280 filler cells
+  were replaced. ``frozen`` placement passed with them replaced, and the
+  kit deck found nothing in the new fill.
 * The runs into chains 1 to 3 cross from the north-east group to the
   working registers and add 0.2 to 0.73 mm of scan wire a chain.
 * ``host_read_data[8]`` takes a 27-cell copy, since no decode for both
@@ -167,5 +221,7 @@ Not met or not checked
 * The ECO stage's setup repair runs only in the release's first pass, so
   this pass repaired hold, slew, load and fanout only. Ten of its fanout
   buffers split once more nets that each release pass split too.
-* All figures are from one extraction with the platform's rules scaled per
-  corner, and the trial runs 2 to 4 only served to find the faults above.
+* The netlist-matching step depends on the register names of the
+  synthesis; a change of Yosys's naming beyond numbered registers would need
+  attention. Its bad case (a swapped ``irq`` gate) was made by hand and is
+  not kept.
