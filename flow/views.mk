@@ -63,7 +63,8 @@ views:
 	@failed=""; \
 	$(MAKE) --no-print-directory -k -j $(VIEWS_JOBS) views-all || failed="$$failed views"; \
 	python3 flow/views/manifest.py $(VIEWS_DIR) --commit $(VIEWS_COMMIT) \
-	    --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) || failed="$$failed manifest"; \
+	    --corners $(VIEWS_CORNERS) --modes $(VIEWS_MODES) --flow $(FLOW_DIR) \
+	    --parasitics $(VIEWS_PARASITICS) --bsdl $(VIEWS_BSDL) || failed="$$failed manifest"; \
 	if [ -n "$$failed" ]; then echo "make views: failed:$$failed"; exit 1; fi; \
 	echo "make views: every view written to $(VIEWS_DIR) and read back"
 

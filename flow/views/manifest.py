@@ -9,9 +9,9 @@ import sys
 import checkout
 
 
-def expected(corners, modes):
+def expected(corners, modes, flow, parasitics, bsdl):
     views = [
-        ("gds/satipo_chip.gds", "finish", "make finish, copied from build/flow/final.gds"),
+        ("gds/satipo_chip.gds", "finish", f"make finish, copied from {flow}/final.gds"),
         ("lef/satipo_chip.lef", "views", "flow/views/layout.tcl"),
         ("netlist/satipo_chip.v", "views", "flow/views/layout.tcl, physical-only cells left out"),
         ("netlist/satipo_chip_physical.v", "views", "flow/views/layout.tcl, every cell"),
@@ -21,11 +21,12 @@ def expected(corners, modes):
         views.append((f"lib/satipo_chip_{corner}.lib", "views", "flow/views/liberty.tcl, func without the board"))
     for corner in corners:
         views.append((f"spef/satipo_chip_{corner}.spef", "signoff",
-                      f"signoff run, copied from build/signoff/satipo/parasitics/{corner}.spef"))
+                      f"signoff run, copied from {parasitics}/{corner}.spef"))
     for mode in modes:
         views.append((f"sdc/satipo_chip_{mode}.sdc", "committed", f"constraints/{mode}.sdc by flow/views/sdc_view.py"))
     views += [
-        ("test/satipo_chip.bsd", "committed", "bsdl/satipo_chip.bsd, written by scripts/gen_bsdl.py"),
+        ("test/satipo_chip.bsd", "committed" if bsdl == "bsdl/satipo_chip.bsd" else "patched",
+         f"{bsdl}, written by scripts/gen_bsdl.py"),
         ("test/satipo_chip_walking_ones.svf", "views", "scripts/walking_ones.py"),
         ("test/satipo_chip_scan.txt", "views", "flow/views/scan.tcl"),
     ]
@@ -46,9 +47,12 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--parasitics", default="build/signoff/satipo/parasitics")
+    parser.add_argument("--bsdl", default="bsdl/satipo_chip.bsd")
     options = parser.parse_args()
 
-    views = expected(options.corners, options.modes)
+    views = expected(options.corners, options.modes, options.flow, options.parasitics, options.bsdl)
     listed = {path for path, _, _ in views}
     found = set()
     for folder, _, files in os.walk(options.views):
