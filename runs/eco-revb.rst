@@ -181,6 +181,11 @@ clock tree in every mode and corner, TDM output valid and IR. The new
 flops' clocks come from ungated leaves of the north-east tap, and the
 clock-tree check finds a lockup on each of the 32 steps between branches.
 
+``make views-revb`` then wrote and read back all 19 views of the same
+build at commit ``3a663c4`` (6 minutes): the physical and LVS netlists with
+169,709 instances as in the ECO database, the walking-ones pattern from the
+BSDL with IDCODE version 2 through EXTEST, and the shift simulation.
+
 Own extraction
 --------------
 
