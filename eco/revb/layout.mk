@@ -62,4 +62,11 @@ revb-timing: $(REVB_FLOW)/final.odb flow/extract.tcl eco/revb/timing.tcl
 	REVB_DB=$< REVB_SPEF_DIR=$(REVB_PARASITICS) $(REVB_STAGE) eco/revb/timing.tcl 2>&1 | tee $(REVB_FLOW)/timing.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
+
+# Layout picture with the cells that the ECO added (doc/layout-revb.png)
+.PHONY: picture-revb
+picture-revb: $(REVB_FLOW)/final.gds $(REVB_START)
+	klayout -zz -r eco/revb/picture.py -rd input=$< -rd start=$(REVB_START:.odb=.def) \
+	    -rd output=$(REVB_FLOW)/final_revb.png
+
 endif
