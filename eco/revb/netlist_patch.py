@@ -532,7 +532,9 @@ def main():
         for pin, net in pins.items():
             if pin in SKIPPED_PINS and pin not in ("SCD", "SCE"):
                 clock_nets.add(net)
-    for net in set(start.driver) | set(start.loads):
+    # Sorted, so that candidate order, and with it the patch, does not
+    # follow Python's string hashing, which changes from run to run
+    for net in sorted(set(start.driver) | set(start.loads)):
         if net in clock_nets:
             continue
         value = start.value(net)
@@ -669,7 +671,7 @@ def main():
     decodes = set()
     for name, pin, net in changed:
         decodes.update(cone_nets(net))
-    decodes = [d for d in decodes if not any(key in new_q for key in new.support(d)) and new.value(d) not in (0, MASK)]
+    decodes = [d for d in sorted(decodes) if not any(key in new_q for key in new.support(d)) and new.value(d) not in (0, MASK)]
 
     # Decodes
     # On a directed vector where the new function is 1 and the old one 0
