@@ -48,6 +48,9 @@ $(REVB_FLOW)/final.odb: $(REVB_FLOW)/eco.odb flow/finish.tcl flow/open.tcl
 # The layout recipe of the release, run on the revision B folder. Its
 # database is made above, so the inner make must not look behind it.
 $(REVB_FLOW)/final.gds: $(REVB_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py
+	# -o keeps the sub-make from rebuilding final.odb, but it also makes
+	# final.odb look older than the old GDS: remove that first.
+	rm -f $@
 	$(MAKE) FLOW_DIR=$(REVB_FLOW) -o $(REVB_FLOW)/final.odb $(REVB_FLOW)/final.gds
 
 # Own extraction and timing of the result, every mode at both corners
