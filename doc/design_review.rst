@@ -139,9 +139,10 @@ and the sign-off command's rules for ECOs. The first five rows are that
 reading's findings. The last four were found while the model, cases and
 testbench of revision B were written. ``test=clip`` and ``test=jtag`` have run
 on the revision B RTL (the patched copy, see the testbench notes) and pass.
-The runs on the revision B netlist and layout named below ran on one
-working-tree build of the ECO (run record Revision B layout ECO) and pass;
-the clean-clone release run of both levels has not been made.
+The runs on the revision B netlist and layout named below ran in the
+clean-clone release run of both levels (run record Release 1.1 run) and
+pass; they had run before on one working-tree build of the ECO (run record
+Revision B layout ECO).
 
 .. list-table::
    :header-rows: 1

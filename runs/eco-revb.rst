@@ -25,7 +25,11 @@ not from a clean clone: ``make eco-revb revb-timing`` at commit ``5cde387``
 on that start (24 minutes), then ``signoff run signoff/satipo_revb.toml
 --record`` and the own checks of ``make signoff-revb`` on its result. The
 clean-clone release run of ``make signoff``, which now judges both levels,
-has not been made.
+is ``runs/release-1.1.rst``; its layout is not this one. The patch script
+of ``5cde387`` iterated Python sets, so the patch followed Python's string
+hashing and changed from run to run (186 or 187 cells, and other start
+nets behind the fanout buffers); commit ``8e63557`` sorts them, and the
+release run was made with it. The steps below are the same in both.
 
 Netlist change
 --------------
@@ -195,11 +199,11 @@ times the capacitance, as the ECO stage times them), gave the same slack
 as signoff to within a few ps (setup +0.506 ns, hold +0.080 ns on the
 working-tree build).
 
-Against the start DEF, 231 cells were added (188 from the patch, of them
-28 flops and 18 fanout buffers; 8 lockups with their ties; 4 leaf buffers;
-from the ECO stage 17 fanout buffers, 3 skew buffers, 2 clock-pin buffers
-and a diode). signoff counts 229, since it leaves out the two tie cells of
-the lockups. None was removed, resized or moved. The ECO stage put its
+Against the start DEF, 230 cells besides fillers were added (counted
+again on 26 December from both DEFs before the build was redone; the first
+version of this record said 231 and put the difference on the lockups' tie
+cells, which was wrong). signoff counts 229: it leaves out the one antenna
+diode. None was removed, resized or moved. The ECO stage put its
 three skew buffers ahead of the north half of the H-tree, of a release skew
 buffer and of the port A gate of ``u_aout`` and needed no hold cell. The
 edit's detailed route and the ECO stage's both ended with no marker and no
