@@ -18,3 +18,4 @@ release,signoff,0.516,0.000,0.053,0,0,1830832
 release-1.0.1,signoff,0.516,0.000,0.053,0,0,1830832
 eco-revb-worktree,signoff,0.506,0.000,0.080,0,0,1834796
 release-1.1-revb,signoff,0.505,0.000,0.087,0,0,1834843
+release-1.1-first-35a7bc3,signoff,0.503,0.000,0.079,0,0,1834787
