@@ -20,6 +20,12 @@ include flow/views.mk
 include eco/revb/revb.mk
 include eco/revb/layout.mk
 include eco/revb/checks.mk
+include eco/spares/stepping.mk
+include eco/spares/spares.mk
+include eco/spares/checks.mk
+include eco/revb1/revb1.mk
+include eco/revb1/layout.mk
+include eco/revb1/checks.mk
 
 # function checks on the RTL
 bench:
@@ -49,10 +55,10 @@ mutants:
 early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early -j $(THREADS)
 
-# landing checks: the function side, the layout side and revision B's
-# patched copy side by side
+# landing checks: the function side, the layout side and the patched copies
+# of revision B and B1 side by side
 ci:
-	$(MAKE) -j 3 ci-function ci-layout ci-revb
+	$(MAKE) -j 4 ci-function ci-layout ci-revb ci-revb1
 
 ci-function:
 	$(MAKE) model-check
@@ -67,8 +73,9 @@ ci-layout:
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off run,
 # then the own checks on the final netlist and layout, then the same for
-# revision B on the ECO database (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv for both levels)
+# revision B on its ECO database and for its steppings B0 (spare cells) and
+# B1 (metal-only) on theirs (SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# for every level). A stepping is built only when the one below it was.
 signoff: finish
 	failed=""; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || failed="$$failed signoff"; \
@@ -76,6 +83,14 @@ signoff: finish
 	$(MAKE) bsdl extest xcheck mbist-jtag CHECKS_DESIGN="$(FLOW_DIR)/final.v tests/scan/physical_cells.v" || failed="$$failed netlist-sims"; \
 	$(MAKE) own-checks OWN_SPEF_DIR=build/signoff/satipo/parasitics || failed="$$failed own-checks"; \
 	$(MAKE) signoff-revb || failed="$$failed revb"; \
+	if [ -s $(REVB_FLOW)/final.gds ] && $(MAKE) eco-spares; then \
+	  $(MAKE) signoff-revb0 || failed="$$failed revb0"; \
+	  if [ -s $(REVB0_FLOW)/final.gds ] && $(MAKE) eco-revb1; then \
+	    $(MAKE) signoff-revb1 || failed="$$failed revb1"; \
+	    $(MAKE) base-layers-revb1 || failed="$$failed base-layers"; \
+	    $(MAKE) base-layers-case || failed="$$failed base-layers-case"; \
+	  else failed="$$failed eco-revb1"; fi; \
+	else failed="$$failed eco-spares"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

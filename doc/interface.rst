@@ -18,42 +18,51 @@ unchanged in revision B, including the instruction set, every result and every
 timing in this document. Items that only revision B has are marked
 "revision B" below.
 
+Revision B ships in two steppings. B0 is revision B as described above, with
+spare cells added to its layout and no other change. B1 adds an end-of-program
+flag and interrupt, so that a host can wait for a program to end before it
+reads the counters of that program. B1 is made in the metal layers of B0
+alone. Items that only B1 has are marked "B1" below, and everything else on B1
+is as on revision B.
+
 ==========  ==========  ==========================================================
 revision    IDCODE      clip indication
 ==========  ==========  ==========================================================
 1.0.1       0x15A70001  none: ``CTRL`` bit 3 and ``STATUS`` bit 8 read 0, and word
                         0x2007 is unmapped and reads 0
-B           0x25A70001  ``STATUS.CLIP``, ``CLIPS`` at 0x2007, ``CTRL.IRQ_CLIP_EN``
+B (B0)      0x25A70001  ``STATUS.CLIP``, ``CLIPS`` at 0x2007, ``CTRL.IRQ_CLIP_EN``
+B1          0x35A70001  as B, and ``STATUS.DONE``, ``CTRL.IRQ_DONE_EN``
 ==========  ==========  ==========================================================
 
-The host tells the two apart by the version field of IDCODE (bits 31:28),
-read through the TAP. The ``ID`` register reads 0x53445031 on both.
+The host tells them apart by the version field of IDCODE (bits 31:28),
+read through the TAP. The ``ID`` register reads 0x53445031 on all of them. On
+1.0.1 and B0, ``CTRL`` bit 4 and ``STATUS`` bit 9 read 0 and ignore writes.
 
 Pins
 ----
 
-=============  =====  ===========  =============================================
-pin            dir    side         function
-=============  =====  ===========  =============================================
-``clk``        in     west (SW)    core clock, 115.2 MHz
-``tdm_bclk``   in     west         TDM bit clock, 24.576 MHz
-``tdm_fsync``  in     west         TDM frame sync
-``tdm_in[7:0]`` in    west         TDM data in, lanes 0 to 7; scan inputs in test mode
-``tdm_out[7:0]`` out  east         TDM data out, lanes 0 to 7; scan outputs in test mode
-``spi_sclk``   in     north        SPI clock, mode 0, up to 10 MHz
-``spi_cs_n``   in     north        SPI chip select, active low
-``spi_mosi``   in     north        SPI data in
-``spi_miso``   inout  north        SPI data out, three-state, released while ``spi_cs_n`` is high
-``irq_n``      inout  north        interrupt, open drain, active low
-``test_mode``  in     north        scan test mode, low in operation
-``scan_en``    in     north        scan shift enable, low in operation
-``tck``        in     south        JTAG clock, up to 10 MHz
-``tms``        in     south        JTAG mode select
-``tdi``        in     south        JTAG data in
-``tdo``        out    south        JTAG data out, three-state
-``trst_n``     in     south        JTAG reset, active low
-``rst_n``      in     south        chip reset, active low
-=============  =====  ===========  =============================================
+================  =====  ===========  =============================================
+pin               dir    side         function
+================  =====  ===========  =============================================
+``clk``           in     west (SW)    core clock, 115.2 MHz
+``tdm_bclk``      in     west         TDM bit clock, 24.576 MHz
+``tdm_fsync``     in     west         TDM frame sync
+``tdm_in[7:0]``   in     west         TDM data in, lanes 0 to 7; scan inputs in test mode
+``tdm_out[7:0]``  out    east         TDM data out, lanes 0 to 7; scan outputs in test mode
+``spi_sclk``      in     north        SPI clock, mode 0, up to 10 MHz
+``spi_cs_n``      in     north        SPI chip select, active low
+``spi_mosi``      in     north        SPI data in
+``spi_miso``      inout  north        SPI data out, three-state, released while ``spi_cs_n`` is high
+``irq_n``         inout  north        interrupt, open drain, active low
+``test_mode``     in     north        scan test mode, low in operation
+``scan_en``       in     north        scan shift enable, low in operation
+``tck``           in     south        JTAG clock, up to 10 MHz
+``tms``           in     south        JTAG mode select
+``tdi``           in     south        JTAG data in
+``tdo``           out    south        JTAG data out, three-state
+``trst_n``        in     south        JTAG reset, active low
+``rst_n``         in     south        chip reset, active low
+================  =====  ===========  =============================================
 
 ``spi_miso`` and ``irq_n`` are bidirectional pads so that boundary scan can
 observe the shared host lines. ``irq_n`` is only ever driven low or released,
@@ -247,6 +256,24 @@ into ``CLIPS`` in the same way as ``MACS`` and ``CYCLES``, so ``CLIPS`` holds 0
 to 2,048. The last write-back of a program comes at or before its last cycle,
 so every clip of a program is in its ``CLIPS``.
 
+On B1, ``STATUS.DONE`` is set in the cycle in which a program ends, which is
+the cycle in which ``MACS``, ``CYCLES`` and ``CLIPS`` take that program's
+figures. It means that at least one program has ended since the host last
+cleared it, and the three counters then hold the figures of the latest
+program. A host that wants one program's figures as a set clears ``DONE``,
+waits for ``irq_n`` (with ``CTRL.IRQ_DONE_EN`` set) or polls ``STATUS``, and
+then reads ``MACS``, ``CYCLES`` and ``CLIPS`` before the next program ends.
+Programs end 20.83 us apart (one frame). Reading ``MACS`` and ``CYCLES`` in
+one transaction takes 96 SPI clocks with command, address and dummy bits, and
+``CLIPS`` takes 64 more, so the reads take about 16 us at 10 MHz and fit when
+started at once. The reads and a clear (56 clocks) take about 22 us, which is
+more than a frame, and four to sixteen chips share the bus, so a host
+cannot serve every program end of every chip. It serves ``DONE`` of one chip
+now and then. The reads give one program's figures only if they end before
+the next program does, so a host must start them within about 4 us of
+``irq_n`` falling. ``DONE`` cannot show afterwards whether they did, since it
+stays set from the end that the host waited for.
+
 Host interface (SPI)
 --------------------
 
@@ -277,12 +304,12 @@ Host memory map (32-bit words):
 =================  ===============================================  ======
 word address       contents                                         access
 =================  ===============================================  ======
-0x0000 - 0x0FFF    control store, instruction ``i`` at ``2i`` (bits   W, queued
-                   31:0) and ``2i+1`` (bits 63:32)
+0x0000 - 0x0FFF    control store, instruction ``i`` at ``2i``       W, queued
+                   (bits 31:0) and ``2i+1`` (bits 63:32)
 0x1000 - 0x11FF    coefficient memory 0                             W, queued
 0x1200 - 0x13FF    coefficient memory 1                             W, queued
-0x1400 - 0x17FF    state, address ``j`` at ``0x1400+2j`` (low half)   W, queued
-                   and ``0x1401+2j`` (high half)
+0x1400 - 0x17FF    state, address ``j`` at ``0x1400+2j`` (low       W, queued
+                   half) and ``0x1401+2j`` (high half)
 0x1800 - 0x19FF    tap line 0                                       W, queued
 0x1A00 - 0x1BFF    tap line 1                                       W, queued
 0x2000 - 0x201B    registers                                        see below
@@ -294,27 +321,29 @@ reads 0.
 
 Registers:
 
-=======  ===========  ======  =====================================================
-address  name         access  bits
-=======  ===========  ======  =====================================================
-0x2000   ``ID``       R       0x53445031
-0x2001   ``CTRL``     RW      0 ``RUN``, 1 ``IRQ_OVERRUN_EN``, 2 ``IRQ_QOVF_EN``,
-                              3 ``IRQ_CLIP_EN`` (revision B)
-0x2002   ``STATUS``   R, W1C  0 ``OVERRUN``, 1 ``QOVF`` (both sticky, write 1 to
-                              clear), 2 ``RUNNING``, 3 ``HALF`` (of the last program
-                              started), 6:4 queue entries (0 to 4), 7 ``BIST``,
-                              8 ``CLIP`` (revision B, sticky, write 1 to clear)
-0x2003   ``MACS``     R       instructions retired by the last completed program
-0x2004   ``CYCLES``   R       cycles of the last completed program
-0x2005   ``FRAMES``   R       programs started since reset
-0x2006   ``HOLDS``    R       held cycles of the last completed program
-0x2007   ``CLIPS``    R       clips of the last completed program (revision B)
-0x2010   ``AG0_BASE`` RW      8:0, queued write
-0x2011   ``AG0_LEN``  RW      8:0, 0 means 512, queued write
-0x2012   ``AG0_PTR``  RW      8:0, queued write
-0x2014   ``AG1_*``            as generator 0, at 0x2014 to 0x2016
-0x2018   ``AG2_*``            as generator 0, at 0x2018 to 0x201A
-=======  ===========  ======  =====================================================
+=======  ==============  ======  =====================================================
+address  name            access  bits
+=======  ==============  ======  =====================================================
+0x2000   ``ID``          R       0x53445031
+0x2001   ``CTRL``        RW      0 ``RUN``, 1 ``IRQ_OVERRUN_EN``, 2 ``IRQ_QOVF_EN``,
+                                 3 ``IRQ_CLIP_EN`` (revision B), 4 ``IRQ_DONE_EN``
+                                 (B1)
+0x2002   ``STATUS``      R, W1C  0 ``OVERRUN``, 1 ``QOVF`` (both sticky, write 1 to
+                                 clear), 2 ``RUNNING``, 3 ``HALF`` (of the last program
+                                 started), 6:4 queue entries (0 to 4), 7 ``BIST``,
+                                 8 ``CLIP`` (revision B, sticky, write 1 to clear),
+                                 9 ``DONE`` (B1, sticky, write 1 to clear)
+0x2003   ``MACS``        R       instructions retired by the last completed program
+0x2004   ``CYCLES``      R       cycles of the last completed program
+0x2005   ``FRAMES``      R       programs started since reset
+0x2006   ``HOLDS``       R       held cycles of the last completed program
+0x2007   ``CLIPS``       R       clips of the last completed program (revision B)
+0x2010   ``AG0_BASE``    RW      8:0, queued write
+0x2011   ``AG0_LEN``     RW      8:0, 0 means 512, queued write
+0x2012   ``AG0_PTR``     RW      8:0, queued write
+0x2014   ``AG1_*``               as generator 0, at 0x2014 to 0x2016
+0x2018   ``AG2_*``               as generator 0, at 0x2018 to 0x201A
+=======  ==============  ======  =====================================================
 
 All registers reset to 0 except ``ID``. ``CTRL`` and ``STATUS`` writes take
 effect at once. All other writes go through a four-entry queue and reach their
@@ -323,7 +352,9 @@ is not active, one per cycle, in the order written. A write that commits in
 the cycle of the input-ready event that starts a program is seen by that
 program. A write that finds the queue full is dropped and sets
 ``STATUS.QOVF``. ``irq_n`` is driven low while ``OVERRUN & IRQ_OVERRUN_EN``,
-``QOVF & IRQ_QOVF_EN`` or, in revision B, ``CLIP & IRQ_CLIP_EN`` holds.
+``QOVF & IRQ_QOVF_EN``, in revision B ``CLIP & IRQ_CLIP_EN``, or on B1
+``DONE & IRQ_DONE_EN`` holds. ``irq_n`` follows a flag one cycle after the
+flag's register, as for the other flags.
 
 Requests that meet
 ------------------
@@ -363,6 +394,18 @@ MBIST loaded with ``CLIP`` set (revision B)         ``CLIP`` keeps its value and
                                                     it; a running program ends first and its
                                                     clips count; no program runs under MBIST, so
                                                     ``CLIPS`` keeps its count
+a program end and a host write of 1 to              ``DONE`` stays set: the end wins, as for the other
+``STATUS.DONE`` in one cycle (B1)                   flags
+a ``STATUS`` read in the cycle in which a program   the read word is formed from the registers as they
+ends (B1)                                           were before that cycle, so it shows ``DONE`` as it
+                                                    was; the next read shows it set
+``rst_n`` alone in the middle of a program (B1)     ``DONE`` is cleared and the program is abandoned,
+                                                    so ``DONE`` stays clear until a program completes
+                                                    after the reset
+MBIST entered with ``DONE`` set (B1)                ``DONE`` keeps its value and ``irq_n`` follows it;
+                                                    a running program ends first and sets ``DONE``; no
+                                                    program runs under MBIST, so ``DONE`` is not set
+                                                    again until operation resumes
 ==================================================  ==================================================
 
 JTAG
@@ -382,31 +425,31 @@ MBIST         1000    memory BIST                     13
 BYPASS        1111    bypass (and every other code)   1
 ============  ======  ==============================  =========
 
-IDCODE is selected after Test-Logic-Reset. Its value is 0x25A70001 on
-revision B and 0x15A70001 on release 1.0.1: version 2 or 1, part number 0x5A70,
-manufacturer field 0, and bit 0 set.
+IDCODE is selected after Test-Logic-Reset. Its value is 0x35A70001 on B1,
+0x25A70001 on revision B (B0) and 0x15A70001 on release 1.0.1: version 3, 2 or
+1, part number 0x5A70, manufacturer field 0, and bit 0 set.
 
 Boundary register, bit 0 nearest ``tdo`` (shifted out first):
 
-=====  ================  ==========================================
-bit    pin               cell
-=====  ================  ==========================================
-0      ``rst_n``         observe only
-1-8    ``tdm_out[0..7]`` output
-9      ``irq_n``         control, 1 enables the driver
-10     ``irq_n``         bidirectional data
-11     ``spi_miso``      control, 1 enables the driver
-12     ``spi_miso``      bidirectional data
-13     ``spi_mosi``      observe only
-14     ``spi_cs_n``      observe only
-15     ``spi_sclk``      observe only
-16     ``test_mode``     observe only
-17     ``scan_en``       observe only
-18-25  ``tdm_in[0..7]``  observe only
-26     ``tdm_fsync``     observe only
-27     ``tdm_bclk``      observe only
-28     ``clk``           observe only
-=====  ================  ==========================================
+=====  ===================  ==========================================
+bit    pin                  cell
+=====  ===================  ==========================================
+0      ``rst_n``            observe only
+1-8    ``tdm_out[0..7]``    output
+9      ``irq_n``            control, 1 enables the driver
+10     ``irq_n``            bidirectional data
+11     ``spi_miso``         control, 1 enables the driver
+12     ``spi_miso``         bidirectional data
+13     ``spi_mosi``         observe only
+14     ``spi_cs_n``         observe only
+15     ``spi_sclk``         observe only
+16     ``test_mode``        observe only
+17     ``scan_en``          observe only
+18-25  ``tdm_in[0..7]``     observe only
+26     ``tdm_fsync``        observe only
+27     ``tdm_bclk``         observe only
+28     ``clk``              observe only
+=====  ===================  ==========================================
 
 In Capture-DR the observe-only and bidirectional cells capture the pin, and the
 output and control cells capture the value that drives the pad (the core's

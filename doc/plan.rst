@@ -369,3 +369,107 @@ slice's quadrant with at most about eight sinks, never from the working
 registers' gated branch, whose clock runs only when that word is written.
 A chain step that changes branch gets a lockup. The tree is balanced again
 on extracted parasitics, since the skew margin is 0.12 ns.
+
+Spare cells (B0)
+----------------
+
+Releases 1.0.1 and revision B carry no spare cells, so a fix after masks
+would need every layer again. Before revision B goes to masks its routed
+database gets spare clusters, and this stepping, B0, is the mask set of
+revision B. It is an ECO on the final database of ``satipo_revb``, signed
+off as ``satipo_revb0`` (``signoff/satipo_revb0.toml``), and
+``eco/spares/spares.tcl`` places the clusters (``make eco-spares``).
+
+A cluster holds what a small metal-only change needs: two scan flops with
+reset (``sg13g2_sdfrbpq_1``), a lockup latch (``sg13g2_dllrq_1``), two each of
+``nand2_1``, ``nor2_1`` and ``inv_1``, one each of ``a21oi_1``, ``o21ai_1``,
+``mux2_1``, ``xor2_1``, ``buf_4`` and ``buf_8``, and an ``antennanp`` diode,
+since a metal-only change can add no diode. That is 16 cells with 37
+inputs. Reset pins are tied high and every other input low, clock pins
+included, so the flops and the latch hold 0 and never see a clock. The
+Liberty allows eight loads on any pin, tie outputs too, so the 34 low
+inputs take five ``tielo`` cells and the three reset pins one ``tiehi``: 22
+cells and 333.8 um2 a cluster. Every spare, ties included, is named
+``spare_NN_*`` after its cluster and has ``dont_touch``, so that no repair
+stage resizes or removes it.
+
+The clusters sit on a grid. The 1,871 um core divides into 9 x 9 squares
+of 207.9 um, so no point of a square is more than 147 um from its centre,
+which is within the 150 um that a metal-only change should have to reach
+from any register to a spare. Of the 81 centres, 33 fall in a macro or its
+halo and are dropped, which leaves 48. The two pin channels, where a macro
+facing north (MX) has one facing south (R0) above it, hold the fetch and
+operand-capture registers more than 260 um from the nearest remaining
+centre, so each gets points along its middle at most 200 um apart: nine in
+the north channel (1,629 um long) and five in the south one (839 um). The
+band above the audio buffers still leaves registers 188 to 207 um from any
+point, because the centres of its two eastern squares lie in the halo of
+``u_aout``. Where a register is that far, the dropped centre of its square
+moves to the nearest unblocked spot of the square (4 um here). That gives
+64 clusters (48 grid, 14 channel, 2 moved) and 64 x 22 = 1,408 cells. The
+``cells_added`` goal of ``satipo_revb0`` is that count. signoff leaves
+antenna diodes out of the figure, so it reads 64 x 21 = 1,344.
+
+The cells of a cluster start in three rows around its point, each tie
+ahead of its loads, and the legalizer puts them into free sites with every
+start cell locked, so no start cell moves (``cells_moved`` at most 0). The
+fillers are taken out first and put back by the final stage, which puts
+back the same fillers wherever no spare went. 64 x 333.8 = 21,366 um2 of
+spares take the core from 52.41% to 53.02% utilization (revision B's final
+database against B0's, fill left out). Only the 384 tie nets are new
+wiring; their routing is short, since each tie sits among its loads.
+
+``signoff`` counts a register or latch as a clock-tree sink by its cell,
+whatever drives its clock pin, so the ``[frozen]`` table of B0 keeps the
+clock tree except for ``spare_*``, and both new levels list the spare
+latches under ``[[allow]]``. The spare flops stay off the scan chains, since
+their inputs are constant, and the chains are revision B's. The spare map
+(``spare_map.csv`` beside the final database: instance, cell, cluster, grid
+point kind, centre, orientation, the tie of each input, and use) goes with
+the hand-off views, and ``scripts/check_spare_map.py`` holds it to this
+section: the map matches the layout, every cluster is complete, every free
+spare's inputs are tied as listed with at most eight loads a tie, and a
+cluster lies within 150 um of every placed register.
+
+Revision B1 (metal-only)
+------------------------
+
+B1 adds the end-of-program flag and interrupt of the interface
+specification, and IDCODE version 3, in the metal and via layers of B0
+alone. The RTL, bench, model, cases and BSDL generator change as patches in
+``eco/revb1/``, applied after revision B's to a copy under
+``build/revb1/src``. The sign-off level is ``satipo_revb1``, whose
+``[frozen]`` table keeps ``base_layers`` and whose goals allow no added and
+no moved cell.
+
+=====================  ==============  =======================================
+registers              flops           module
+=====================  ==============  =======================================
+``done_flag``          1               ``satipo_host_regs``, ``STATUS.DONE``
+``ctrl[4]``            1               ``satipo_host_regs``, ``IRQ_DONE_EN``
+=====================  ==============  =======================================
+
+``DONE`` is set by the sequencer's ``advance`` pulse, the one that loads
+``MACS``, ``CYCLES`` and ``CLIPS``, so no new logic is needed in the
+sequencer. The read word of ``STATUS`` and ``CTRL``, ``irq`` and the IDCODE
+capture change. ``make eco-revb1`` synthesizes the patched copy with the
+released settings and derives the patch as revision B's ECO does, with
+revision B's ``netlist_patch.py`` run from a copy that names its cells
+``revb1_*`` and buffers with ``buf_4``, since revision B's cells already
+use the ``revb_*`` names. ``eco/revb1/map_spares.py`` then maps the patch's
+logic onto the spare types alone with Yosys and ABC against a Liberty cut
+down to those types (written under ``build/``), proves the mapped logic
+equal to the patch by SAT, and gives each gate the nearest free spare of
+its type, flops and buffers first. ``eco/revb1/eco.tcl`` disconnects each
+chosen spare from its ties and wires it, clocks the two flops from the
+nearest ungated leaf with room, stitches each into the cheapest step of a
+chain whose two flops hang on its own branch, so that no lockup is needed,
+and routes the changed nets again on Metal2 to Metal5. Antenna violations
+take the nearest free spare diode. No cell is added, removed, moved or
+resized, and the script stops if one is.
+
+Clock leaves, reset, scan enable and most control nets were buffered to
+the fanout limit of 8, so every tap is taken from a driver with at most
+seven loads, and where a start net is full, a spare buffer takes the tap
+and one of the net's loads. The mapping log lists each tap with its
+driver's loads before and after.

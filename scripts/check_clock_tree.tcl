@@ -99,16 +99,77 @@ if {$pad_arrival eq ""} {
     fail_to_run $check_name "clk does not reach its own pad pin [get_full_name $pad_pin]"
 }
 
+# Spare map
+# Without a map every spare register counts as free.
+set spare_use {}
+set spare_map [setting CHECK_SPARE_MAP]
+if {$spare_map ne ""} {
+    if {[catch {open $spare_map} handle]} {
+        fail_to_run $check_name "no spare map $spare_map"
+    }
+    set number 0
+    set header ""
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        set fields [split $line ,]
+        if {$header eq ""} {
+            set header $line
+            if {$line ne "instance,cell,cluster,kind,x_um,y_um,orient,ties,use"} {
+                fail_to_run $check_name "$spare_map:$number: unexpected header"
+            }
+            continue
+        }
+        if {[llength $fields] != 9 || [lindex $fields 0] eq "" || [lindex $fields 8] eq ""} {
+            fail_to_run $check_name "$spare_map:$number: unreadable line"
+        }
+        dict set spare_use [lindex $fields 0] [lindex $fields 8]
+    }
+    close $handle
+    if {![dict size $spare_use]} {
+        fail_to_run $check_name "no spare listed in $spare_map"
+    }
+}
+
+proc tie_driven {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [regexp {^sg13g2_tie} [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Sinks
 # Every register and macro clock pin that clk reaches is a sink. The
 # register search ignores case analysis on the clock muxes, so a pin counts
 # only where the timer propagates clk to it. Each macro's core-side port
 # must be among them, and port A of the two-port buffers too wherever the
-# mode switches it to clk.
+# mode switches it to clk. Registers whose clock pin sits on a tie cell are
+# spares, which are left out here and in the scan steps. A spare that is
+# still free must never be on a clock net.
 set sinks {}
 set others {}
+set tie_clocked {}
+set spare_clocked {}
 foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst_name [[$iterm getInst] getName]
+    if {[tie_driven $iterm]} {
+        dict set tie_clocked $inst_name [get_full_name $pin]
+        continue
+    }
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[string match spare_* $inst_name] && [llength $clocks]} {
+        set use [expr {[dict exists $spare_use $inst_name] ? [dict get $spare_use $inst_name] : "free"}]
+        if {$use eq "free"} {
+            lappend spare_clocked "[get_full_name $pin] on [[$iterm getNet] getName] ([join $clocks {, }])"
+        }
+    }
     if {"clk" in $clocks} {
         lappend sinks $pin
     } elseif {"tck" ni $clocks} {
@@ -131,6 +192,13 @@ foreach inst [$block getInsts] {
 set sink_names [lmap pin $sinks {get_full_name $pin}]
 set absent [lmap name $required {if {$name in $sink_names} continue; set name}]
 puts "[judge [expr {[llength $required] >= 11 && ![llength $absent]}] 1] macro_sinks   [llength $required] macro clock pins among [llength $sinks] clk sinks, missing: {$absent}"
+set tie_spares [llength [lsearch -all [dict keys $tie_clocked] spare_*]]
+puts "INFO tie_clocked    [dict size $tie_clocked] registers with the clock pin on a tie cell left out, $tie_spares of them named spare_*"
+set map_note [expr {$spare_map eq "" ? "no spare map, every spare counts as free" : "map $spare_map"}]
+puts "[judge [expr {![llength $spare_clocked]}] 1] spare_clocks   [llength $spare_clocked] free spare registers on a clock net ($map_note)"
+foreach spare $spare_clocked {
+    puts "spare on a clock: $spare"
+}
 
 # With test_mode high the test clock mux hands the bclk branch to clk, so
 # every register off tck must then be a clk sink.
@@ -322,7 +390,7 @@ set missing {}
 set misplaced {}
 set worst_inside ""
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [dict exists $tie_clocked [$inst getName]]} continue
     lassign [scan_source $inst] launch latches head
     if {$launch eq "" || $head ne ""} {
         lappend heads [expr {$launch eq "" ? "undriven" : [[$launch getMaster] getName]}]

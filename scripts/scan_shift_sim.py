@@ -28,7 +28,9 @@ TIMEOUT_S = 900
 # Registers that stay off the chains: the TAP, the boundary register and
 # every synchronizer's first stage
 UNSCANNED = re.compile(r"^(u_tap/|u_boundary/)|(^|/)stage1(\$|$)")
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\(", re.M)
+STATEMENT = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+TIE_OUTPUT = re.compile(r"\.L_(?:LO|HI)\(\s*\\?(\S+?)\s*\)")
+CLOCK_PIN = re.compile(r"\.(?:CLK|GATE_N)\(([^)]*)\)")
 
 
 def fail(message):
@@ -66,11 +68,19 @@ def main():
     # Registers in the netlist
     with open(args.netlist) as netlist_file:
         netlist = netlist_file.read()
+    # Spare flops and latches have their clock pin on a tie cell and stay
+    # off the chains.
+    tie_nets = set(TIE_OUTPUT.findall(netlist))
     flops = []
     plain = []
     latches = 0
-    for cell, name in INSTANCE.findall(netlist):
+    spares = 0
+    for cell, name, pins in STATEMENT.findall(netlist):
         bare = name[1:] if name.startswith("\\") else name
+        clock = CLOCK_PIN.search(pins)
+        if clock and clock.group(1).strip().lstrip("\\") in tie_nets and re.match(r"sg13g2_(sdfr|dllr)", cell):
+            spares += 1
+            continue
         if re.match(r"sg13g2_s?dfr", cell):
             flops.append((cell, name))
             if cell.startswith("sg13g2_dfr") and not UNSCANNED.search(bare):
@@ -78,7 +88,8 @@ def main():
         elif cell.startswith("sg13g2_dl") and not cell.startswith("sg13g2_dlygate"):
             latches += 1
     scan_count = sum(1 for cell, _ in flops if cell.startswith("sg13g2_sdf"))
-    print(f"scan: {args.netlist}: {scan_count} scan flops, {len(flops) - scan_count} others, {latches} latches")
+    print(f"scan: {args.netlist}: {scan_count} scan flops, {len(flops) - scan_count} others, {latches} latches"
+          + (f", {spares} spare flops and latches with a tied clock left out" if spares else ""))
     print(f"scan: {args.chains}: chains of {' '.join(map(str, lengths))} flops, {lockups} lockup latches")
     if plain:
         fail(f"{len(plain)} flops off the chains that should be on one, such as {plain[0]}")

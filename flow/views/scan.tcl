@@ -199,15 +199,32 @@ for {set i 0} {$i < $chain_count} {incr i} {
     lappend chains [list $i [$in_pad getName] [$out_pad getName] [$head getName] $flops $lockups $cells]
 }
 
-# Every scan flop on exactly one chain
+# Every scan flop on exactly one chain, but spare flops, whose scan input
+# and clock are tied
+proc tied {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
 set off_chain {}
+set spares 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
-        lappend off_chain [$inst getName]
+        if {[tied $inst SCD] && [tied $inst CLK]} {
+            incr spares
+        } else {
+            lappend off_chain [$inst getName]
+        }
     }
 }
 if {[llength $off_chain]} {
     error "scan: [llength $off_chain] scan flops on no chain, such as [lindex $off_chain 0]"
+}
+if {$spares} {
+    puts "scan: $spares spare flops with tied scan input and clock left out"
 }
 
 # Description
