@@ -248,3 +248,108 @@ Revision B layout ECO).
        completed program, so a host must read it before the next program ends.
      - Every case run reads ``CLIPS`` at frame position 40 and compares it with
        the model's count of the case's last program.
+
+Spare cells and revision B1
+---------------------------
+
+The plan's sections on spare cells and revision B1 were read in the same way
+against the requirements, the released design and the sign-off command's
+documentation. The first four rows are that reading's findings. The others
+were found while the spare insertion, the patch mapping and the bench were
+built. The runs named here ran on one working-tree build of B0 and B1
+(run record Spare cells and revision B1), not yet in a clean-clone release
+run of the four levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - About 48 clusters add 96 ``sdfrbpq_1`` and 48 ``dllrq_1``. ``signoff``
+       builds the clock tree from every instance whose cell has a clock pin,
+       whatever drives it, so ``frozen`` ``clock_tree`` of B0 reports them as
+       added sinks, ``structure`` fails on latches that no ``[[allow]]``
+       names, and our clock-tree check requires every register off ``tck``
+       to be a ``clk`` sink in ``shift`` and ``capture``.
+     - high
+     - Every spare is named ``spare_*``. B0's ``[frozen]`` table keeps the
+       clock tree except ``spare_*``, with the reason, both levels allow the
+       spare latches, and our clock-tree check leaves out, and counts, every
+       register whose clock pin a tie cell drives. It fails on a spare
+       register on a clock net that the spare map lists as free.
+     - ``frozen`` and ``structure`` of ``satipo_revb0`` and
+       ``satipo_revb1``; ``make clock-tree`` on both layouts (192 and 190
+       tie-clocked registers); ``make clock-tree-spare-case``, in which one
+       spare flop hangs on a leaf of ``clk`` and the check fails naming it.
+   * - The north channel (y 1,556 to 1,678 um in the core) and the south one
+       (191 to 314 um) hold the fetch and operand-capture registers. With
+       grid points dropped in the channels, a fetch register at (400, 1,617)
+       is at least 262 um from a cluster and a capture register at
+       (1,000, 253) at least 263 um.
+     - medium
+     - Each pin channel gets clusters along its middle at most 200 um apart
+       (nine north, five south).
+     - ``make spare-map`` on B0: every register within 150 um of a cluster
+       centre; ``make spare-map-case`` takes out the north channel cluster
+       that alone reaches most registers, and the check fails on the
+       coverage alone (23 registers, up to 214 um).
+   * - Clock leaves, ``rst_n``, ``scan_en`` and the control nets were
+       buffered to the fanout limit of 8. A ``DONE`` register on a leaf that
+       already drives 8 sinks makes 9, and B1 can add no buffer.
+     - medium
+     - Every tap is taken from a driver with at most seven loads, or through
+       a spare buffer that also takes one load of the full net, and each
+       cluster gains a ``buf_8``.
+     - ``electrical`` of ``satipo_revb1``; the mapping log lists each tap
+       with its driver's loads (32 taps; ten full address bits and one
+       full decode net through spare buffers).
+   * - Reading ``MACS`` and ``CYCLES`` (96 SPI clocks), ``CLIPS`` (64) and
+       clearing ``DONE`` (56) take 21.6 us at 10 MHz against 20.83 us
+       between program ends. A clear that lands after the next program end
+       loses that end.
+     - medium
+     - ``DONE`` means that at least one program ended since the last clear.
+       The host clears it, waits for ``irq_n`` and reads the three counters
+       as one set within the next 20.8 us, serving chips now and then.
+     - ``test=slot15``: the host sequence against the model's end cycles,
+       and a clear stepped one cycle at a time across a program end (the
+       end wins).
+   * - The plan drops grid points inside macros and halos. The centres of the
+       two eastern squares above the audio buffers lie in the halo of
+       ``u_aout``, which leaves 39 registers (host queue entries, boundary
+       cells of ``irq_n``) 188 to 207 um from every cluster.
+     - medium
+     - A dropped centre whose square holds a register beyond 150 um moves
+       to the nearest unblocked spot of that square (two points, 4 um each).
+     - ``eco/spares/spares.tcl`` stops when a register is left beyond
+       150 um; ``make spare-map`` on B0 (farthest 148.5 um).
+   * - The spare insertion's detailed route took up the clock trunks, whose
+       wires revision B's route had moved off the guides that the database
+       keeps, and left seven trunk nets open (signoff ``parasitics``: 7 nets
+       with partial parasitics), with no routing marker. On that database
+       B1's detailed route stopped with DRT-0206 on four of them.
+     - high
+     - B0 routes the 20 clock nets with a non-default rule again with fresh
+       guides.
+     - ``parasitics`` of ``satipo_revb0`` and ``satipo_revb1``; B1's
+       detailed route on the new B0 finished without the error.
+   * - Revision B's patch script numbers its cells ``revb_1`` upwards. On
+       B0, which holds revision B's cells under those names, three register
+       inputs failed the script's own final proof.
+     - medium
+     - B1 runs a copy of the script whose cells are named ``revb1_*``
+       (``eco/revb1/netlist_patch.patch``), with ``buf_4`` for its fanout
+       buffers, the smallest spare buffer.
+     - the patch script's proof: 12 inputs proved equal to the synthesis.
+   * - The specification first said that a torn set of counters shows as
+       ``DONE`` set again on a read after them. A host that cleared
+       ``DONE`` before waiting still sees it set from that same end, and
+       one that clears after the interrupt always reads after the next end.
+     - low
+     - The specification says instead that the reads must start within
+       about 4 us of ``irq_n`` falling, and that ``DONE`` cannot show
+       afterwards whether they did.
+     - none: a timing rule for the host.

@@ -541,6 +541,57 @@ The corners are those of the Supplies table, named ``slow_1p08V_125C``,
 func mode. Timing in test modes needs the netlist, the SPEF and the mode's
 SDC.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From stepping B0 on, the layout of revision B carries 64 clusters of spare
+cells, so that a later fix can be made in the metal and via masks alone.
+B1 is the first such change. The hand-off set of B1 has the spare map,
+``test/satipo_chip_spares.csv``, with one row for each spare cell:
+
+==========  ===========================================================
+column      contents
+==========  ===========================================================
+instance    ``spare_NN_ROLE``, where ``NN`` is the cluster
+cell        the kit cell
+cluster     cluster number, 0 to 63
+kind        how the cluster was placed: ``grid`` point, pin ``channel``,
+            or a grid point ``moved`` out of a macro halo
+x_um, y_um  centre of the cell in the core's coordinates
+orient      orientation
+ties        for a free spare, the tie cell on each input (``PIN=TIE``)
+use         ``free``, or what the spare now does (``B1 ...``)
+==========  ===========================================================
+
+A cluster holds two scan flops with reset (``sg13g2_sdfrbpq_1``), a lockup
+latch, two each of ``nand2_1``, ``nor2_1`` and ``inv_1``, one each of
+``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4`` and ``buf_8``,
+an antenna diode and its ties. Every placed register has a cluster centre
+within 150 um. In B1, 48 of the 1,408 spares are in use, all in seven
+clusters around the host registers.
+
+A later metal-only change is made the way B1 was:
+
+1. Write the change as patches under ``eco/`` against the B1 sources, and
+   synthesize the patched copy with the released settings.
+2. Derive the netlist patch with the patch script and map it onto the
+   spare types with ``eco/revb1/map_spares.py``, which reads the spare map
+   for the free spares and proves the mapped logic equal to the patch.
+3. Run the wiring script on the final database of the last stepping. It
+   takes each spare off its ties, wires it, clocks new flops from the
+   nearest ungated leaf with room, puts them into a chain step whose two
+   flops share their branch, and routes only the changed nets. Taps on
+   nets that already carry eight loads go through a spare buffer.
+4. Sign it off with a ``[frozen]`` table that keeps ``base_layers`` and
+   goals of no added and no moved cell, and compare the layers below
+   Metal1 of the new stream with the old one (``make base-layers-revb1``
+   does this for B1).
+
+The free spares thin out where B1 took them. Cluster 41 beside ``u_aout``
+has only its latch, mux and xor left, and clusters 42, 49 and 50 little more
+than that, so a further change in the host registers would take its gates
+from clusters farther out.
+
 What is not signed off or not checked
 -------------------------------------
 
@@ -566,8 +617,9 @@ IR drop at 1.25 times the load      own check reads the clocks    OpenROAD's pow
                                                                   sign-off's tables. It agrees with sign-off's own solution
                                                                   pin by pin (run record IR drop, the own check against
                                                                   signoff's)
-extra DRC rules of the kit          not run                       they take over an hour on a die of this size, and a release
-                                                                  run above 10,000 cells leaves them out too
+extra DRC rules of the kit          run once on B1                they take over an hour on a die of this size, and a release
+                                                                  run above 10,000 cells leaves them out; they ran once on the
+                                                                  B1 stream (``make drc-revb1``), see the README
 SAMPLE in operation                 not timed                     the pins move on their own clocks. The same paths are timed
                                                                   under EXTEST
 clock-domain review points          not design faults as far as   the release of ``trst_n`` assumes ``tms`` high, BIST entry

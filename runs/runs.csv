@@ -19,3 +19,7 @@ release-1.0.1,signoff,0.516,0.000,0.053,0,0,1830832
 eco-revb-worktree,signoff,0.506,0.000,0.080,0,0,1834796
 release-1.1-revb,signoff,0.505,0.000,0.087,0,0,1834843
 release-1.1-first-35a7bc3,signoff,0.503,0.000,0.079,0,0,1834787
+spares-b0-first-trunks-open,signoff,,,,0,,1856210
+spares-b0-worktree,signoff,0.488,0.000,0.085,0,0,1856210
+revb1-trunks-left-to-router,signoff,,,,0,,1856210
+revb1-worktree,signoff,0.487,0.000,0.084,0,0,1856210
