@@ -353,3 +353,15 @@ run of the four levels.
        about 4 us of ``irq_n`` falling, and that ``DONE`` cannot show
        afterwards whether they did.
      - none: a timing rule for the host.
+   * - The release's metal fill, squares of 0.6 um at a 1.0 um pitch,
+       passes the kit's main deck, but every square breaks the extra rules
+       MxFil.a1 (filler width at least 1.0 um) and MxFil.b (filler space at
+       least 0.42 um): 60.5 million markers on the first B1 stream, whose
+       17 GB report stopped the run for want of memory.
+     - high
+     - B1 draws its Metal1 to Metal5 fill again, 1.0 um squares at a
+       1.44 um pitch (``eco/revb1/fill_metal.py``), which a metal-only
+       change may do. Release 1.0.1, revision B and B0 keep the release's
+       fill, since their streams must rebuild as released.
+     - ``make drc-revb1`` on the B1 stream; ``drc`` of ``satipo_revb1``
+       with the density rules; ``make base-layers-revb1``.

@@ -473,3 +473,11 @@ the fanout limit of 8, so every tap is taken from a driver with at most
 seven loads, and where a start net is full, a spare buffer takes the tap
 and one of the net's loads. The mapping log lists each tap with its
 driver's loads before and after.
+
+The release's Metal1 to Metal5 fill (0.6 um squares at a 1.0 um pitch)
+meets the kit's main deck but not its extra filler rules, which ask for
+squares of at least 1.0 um at least 0.42 um apart. B1's stream therefore
+gets its metal fill again as 1.0 um squares at a 1.44 um pitch, which
+covers more of the free area than before (1.15 against 0.94 mm2 on
+Metal1). The layers below Metal1 are left as B0 has them, and
+``make base-layers-revb1`` compares them with B0's stream.

@@ -37,3 +37,41 @@ satipo_revb,setup_slack_ns,0.504578
 satipo_revb,synth_cells,30235
 satipo_revb,timed_endpoints,61440
 satipo_revb,wire_length_um,2.28124e+06
+satipo_revb0,bench_bist_end_ns,1.94918e+07
+satipo_revb0,bench_bist_start_ns,1.94488e+07
+satipo_revb0,bench_macs_per_frame,2048
+satipo_revb0,bench_program_cycles,2059
+satipo_revb0,bench_program_end_ns,1.939e+07
+satipo_revb0,bench_program_start_ns,1.93067e+07
+satipo_revb0,cell_area_um2,594285
+satipo_revb0,core_area_um2,3.5009e+06
+satipo_revb0,die_area_um2,6.74353e+06
+satipo_revb0,excepted_endpoints,15298
+satipo_revb0,exceptions,44
+satipo_revb0,hold_slack_ns,0.085014
+satipo_revb0,max_delays_ns,8.68
+satipo_revb0,period_ns,8.68
+satipo_revb0,power_mw,78.4182
+satipo_revb0,setup_slack_ns,0.488021
+satipo_revb0,synth_cells,30235
+satipo_revb0,timed_endpoints,61440
+satipo_revb0,wire_length_um,2.29326e+06
+satipo_revb1,bench_bist_end_ns,1.94918e+07
+satipo_revb1,bench_bist_start_ns,1.94488e+07
+satipo_revb1,bench_macs_per_frame,2048
+satipo_revb1,bench_program_cycles,2059
+satipo_revb1,bench_program_end_ns,1.939e+07
+satipo_revb1,bench_program_start_ns,1.93067e+07
+satipo_revb1,cell_area_um2,594285
+satipo_revb1,core_area_um2,3.5009e+06
+satipo_revb1,die_area_um2,6.74353e+06
+satipo_revb1,excepted_endpoints,15306
+satipo_revb1,exceptions,44
+satipo_revb1,hold_slack_ns,0.083634
+satipo_revb1,max_delays_ns,8.68
+satipo_revb1,period_ns,8.68
+satipo_revb1,power_mw,78.4469
+satipo_revb1,setup_slack_ns,0.48748
+satipo_revb1,synth_cells,30239
+satipo_revb1,timed_endpoints,61470
+satipo_revb1,wire_length_um,2.31126e+06

@@ -150,16 +150,17 @@ Sign-off
 --------
 
 ``signoff run`` on each level, and the own checks of ``make
-signoff-revb0`` and ``make signoff-revb1`` (``SIGNOFF_FLAGS`` empty, so no
-``--record``)::
+signoff-revb0`` and ``make signoff-revb1``. Without ``--record`` both ended
+SIGNOFF FAIL on ``record`` alone, since ``runs/signoff.csv`` had no row for
+them. ``signoff run --record`` then ran on both at commit ``4de7b7e``, B1
+after its metal fill was drawn again (below)::
 
-    SIGNOFF FAIL satipo_revb0 (not signed off): 29 passed; failed: record; open: routing; not applicable: rebuilt, levels, faults
-    SIGNOFF FAIL satipo_revb1 (not signed off): 29 passed; failed: record; open: routing; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN satipo_revb0 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN satipo_revb1 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
-``record`` fails because ``runs/signoff.csv`` has no row for either level
-yet; the release run with ``--record`` writes them. ``routing`` is open on
-the ``top_layer`` tool rows alone. Revision B's figures are those of the
-release 1.1 run.
+``routing`` is open on the ``top_layer`` tool rows alone. The figures below
+are from the recorded runs, which gave the same layout figures as the
+first ones; revision B's are those of the release 1.1 run.
 
 =======================================  =====================  =====================  =====================
 figure                                   revision B (1.1)       B0                     B1
@@ -195,4 +196,44 @@ clock tree in every mode and corner (192 and 190 tie-clocked registers left
 out, 32 of 32 lockups), TDM output valid, IR at 1.25 times the heavier
 load, the spare map, and the two spare cases.
 
-Not run here: ``make views-revb1``, and the clean-clone release run.
+``make views-revb1`` ran on this build at commit ``4de7b7e``, before B1's
+metal fill was drawn again: 19 views
+written and read back, the manifest naming that commit with no tracked
+file differing, BSDL version 3 (IDCODE version field 0011), and the spare
+map read back against the layout with 1,360 free spares. The clean-clone
+release run has not run.
+
+The kit's extra DRC rules
+-------------------------
+
+``make drc-revb1`` runs signoff's drc with the extra rules on
+(``signoff/satipo_revb1_drc.toml``). Its first run, on the stream above,
+was killed by the kernel for memory (31 GB) while it read its own report:
+the maximum rule set had written a 17 GB marker file::
+
+    Rule M1Fil.a1: 5200262 error(s)
+    Rule M2Fil.a1: 7367554 error(s)
+    Rule M5Fil.b: 6939535 error(s)
+    Rule Slt.c.TM2: 6 error(s)
+    Number of DRC errors for maximum rule set: 60542965
+
+Every square of the release's metal fill (0.6 um at a 1.0 um pitch) breaks
+MxFil.a1 (filler width at least 1.0 um) and MxFil.b (filler space at least
+0.42 um) on Metal1 to Metal5; the main deck does not have these rules. B1
+may change metal, so ``eco/revb1/fill_metal.py`` now takes the release's
+squares out of B1's stream and fills again with 1.0 um squares at a 1.44
+um pitch, 0.42 um from drawn metal as before. The fill grew from 0.94 to
+1.15 mm2 on Metal1, and from 1.33 to 1.70 mm2 on Metal2. On the new stream
+the layers below Metal1 are still B0's (21 of 21), signoff's ``drc`` with
+the density rules passed in the recorded run, and the maximum rule set
+found 6 markers::
+
+    Rule Slt.c.TM2: 6 error(s)
+    Number of DRC errors for maximum rule set: 6
+
+The six are the supply pad straps on TopMetal2, 55 to 58 um wide, for
+example (1332.5, 281.5) to (1387.5, 341.9) um at the south VDD pad of
+position 8, where the rule wants a slit in metal wider than 30 um. They
+come from the release's power grid script and stand in 1.0.1, revision B
+and B0 too. B1 could split them, since they are metal; that is left for
+the next run and listed as open.
