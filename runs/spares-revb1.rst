@@ -231,9 +231,20 @@ found 6 markers::
     Rule Slt.c.TM2: 6 error(s)
     Number of DRC errors for maximum rule set: 6
 
-The six are the supply pad straps on TopMetal2, 55 to 58 um wide, for
+and signoff reported, with the extra rules on::
+
+    FAIL  drc          3 of 4 items passed, 2144 s
+            fail rule/Slt.c.TM2: 6 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (1360.00, 311.69) in satipo_chip, (1765.00, 311.69) in satipo_chip, (328.94, 2048.33) in satipo_chip and 3 more
+            note: not counted: 781 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The six are the supply pad straps on TopMetal2, 55 um wide (43 um for
+the two ground straps that cross the ring on the east and west sides), for
 example (1332.5, 281.5) to (1387.5, 341.9) um at the south VDD pad of
 position 8, where the rule wants a slit in metal wider than 30 um. They
 come from the release's power grid script and stand in 1.0.1, revision B
-and B0 too. B1 could split them, since they are metal; that is left for
-the next run and listed as open.
+and B0 too. B1 could split them, since they are metal. The four VDD straps
+of the north and south sides have no via under them below the ring and
+could become two 25 um legs; the two VSS straps of the east and west sides
+carry via arrays to the pad bus and to the TopMetal1 ring across their
+whole height, which would have to be drawn again with them. That is left
+for the next run and listed as open.
