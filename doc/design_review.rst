@@ -365,3 +365,19 @@ run of the four levels.
        fill, since their streams must rebuild as released.
      - ``make drc-revb1`` on the B1 stream; ``drc`` of ``satipo_revb1``
        with the density rules; ``make base-layers-revb1``.
+   * - The supply pad straps of the power grid are 55 um wide on TopMetal2
+       (43 um for the two ground straps that cross the ring on the east and
+       west sides), and the kit's extra rules want a slit in TopMetal2 wider
+       than 30 um (Slt.c.TM2): 6 markers on the B1 stream once its fill met
+       the filler rules.
+     - medium
+     - B1's stream gets two rows of slits (134/24) along each of the six
+       straps, 4 um wide, at most 18 um long, 1 um inside the metal and
+       clear of TopVia2 (``eco/revb1/slits.py``), which stops when a strap
+       is still wider than 30 um after them or its plate has less than 8%
+       of slits. A first version with one row of 3 um slits met Slt.c.TM2
+       but broke the main deck's Slt.i (6% of slits in any plate wider
+       than 35 um that has slits): 3.0 to 3.7%; the second put its rows
+       off the 5 nm grid (104 markers). 1.0.1, revision B and B0 keep the
+       straps as released.
+     - ``make drc-revb1``; ``drc`` and ``lvs`` of ``satipo_revb1``.

@@ -479,5 +479,13 @@ meets the kit's main deck but not its extra filler rules, which ask for
 squares of at least 1.0 um at least 0.42 um apart. B1's stream therefore
 gets its metal fill again as 1.0 um squares at a 1.44 um pitch, which
 covers more of the free area than before (1.15 against 0.94 mm2 on
-Metal1). The layers below Metal1 are left as B0 has them, and
-``make base-layers-revb1`` compares them with B0's stream.
+Metal1). The extra rules also want a slit in TopMetal2 wider than 30 um
+(Slt.c.TM2), and the supply pad straps of the power grid are 55 um wide
+(43 um where a ground strap crosses the ring on the east and west sides).
+B1's stream gets two rows of slits on the slit layer along each of the
+six straps, 4 um wide and at most 18 um long, on the 5 nm grid, 1 um
+inside the metal and clear of TopVia2 (``eco/revb1/slits.py``). Two rows leave no part of a
+strap wider than 30 um and put 8.3 to 8.8% of slits into each strap, over
+the 6% that the main deck asks of any plate wider than 35 um with slits. The layers below Metal1 are
+left as B0 has them, and ``make base-layers-revb1`` compares them with
+B0's stream.

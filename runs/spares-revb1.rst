@@ -246,5 +246,34 @@ and B0 too. B1 could split them, since they are metal. The four VDD straps
 of the north and south sides have no via under them below the ring and
 could become two 25 um legs; the two VSS straps of the east and west sides
 carry via arrays to the pad bus and to the TopMetal1 ring across their
-whole height, which would have to be drawn again with them. That is left
-for the next run and listed as open.
+whole height. Splitting them would move metal that the database holds, so
+B1's stream gets slits instead, on the slit layer 134/24, which signoff
+allows in the GDS alone (``eco/revb1/slits.py``). A first version put one
+row of 3 um slits along each strap. It met Slt.c.TM2, but the recorded
+run's drc with the main deck then failed::
+
+    FAIL  drc          3 of 4 items passed, 1859 s
+            fail rule/Slt.i_TM2: 6 of 'Min. topmetal2:slit density for any Metal plate bigger than 35µm x 35µm [%] is 6.00.' at (1360.00, 311.69) in satipo_chip, (1765.00, 311.69) in satipo_chip, (328.94, 2048.33) in satipo_chip and 3 more
+
+The slits covered 3.0 to 3.7% of each strap. The script now adds rows until
+each plate that has slits holds 8%: two rows of 4 um slits, 26 slits, 8.3 to
+8.8%. The next recorded run passed Slt.i but failed on the grid::
+
+    fail rule/topmetal2_slit_Offgrid: 104 of '3.1 topmetal2_slit_Offgrid: topmetal2_slit layer is Offgrid (All features are on a drawing grid of 5 nm)'
+
+The rows had been put at a third of each strap's width, off the 5 nm grid.
+They are now snapped to it, and the script stops on any slit off the grid.
+On the final stream, with the slits on the grid, a run of drc and lvs
+alone and the extra rules gave::
+
+    PASS  lvs          26 of 26 items passed, 1156 s
+    PASS  drc          3 of 3 items passed, 1411 s
+
+and ``make drc-revb1``, with the extra rules on (0 markers in every deck,
+781 Pad.fR markers inside the pad cells not counted)::
+
+    PASS  drc          3 of 3 items passed, 2094 s
+
+The layers below Metal1 are still B0's (21 of 21), and TM2.bR still holds
+(own check). No full sign-off run has judged this stream yet; the
+database, and so every other check's input, is the recorded run's.
