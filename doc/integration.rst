@@ -617,12 +617,11 @@ IR drop at 1.25 times the load      own check reads the clocks    OpenROAD's pow
                                                                   sign-off's tables. It agrees with sign-off's own solution
                                                                   pin by pin (run record IR drop, the own check against
                                                                   signoff's)
-extra DRC rules of the kit          run once on B1; 6 markers     a release run above 10,000 cells leaves them out. On the B1
-                                    remain there                  stream (``make drc-revb1``) they leave 6 Slt.c.TM2 markers:
-                                                                  the supply pad straps are 55 um wide on TopMetal2, where the
-                                                                  rule wants a slit above 30 um. 1.0.1, revision B and B0 carry
-                                                                  the same straps, and their metal fill also breaks the extra
-                                                                  filler rules, which B1's fill meets
+extra DRC rules of the kit          pass on B1 only               a release run above 10,000 cells leaves them out. On the B1
+                                                                  stream, with its own metal fill and slits in the supply pad
+                                                                  straps, they pass (``make drc-revb1``). 1.0.1, revision B and
+                                                                  B0 keep the release's fill and straps, which break the filler
+                                                                  rules and Slt.c.TM2
 SAMPLE in operation                 not timed                     the pins move on their own clocks. The same paths are timed
                                                                   under EXTEST
 clock-domain review points          not design faults as far as   the release of ``trst_n`` assumes ``tms`` high, BIST entry
