@@ -23,3 +23,7 @@ spares-b0-first-trunks-open,signoff,,,,0,,1856210
 spares-b0-worktree,signoff,0.488,0.000,0.085,0,0,1856210
 revb1-trunks-left-to-router,signoff,,,,0,,1856210
 revb1-worktree,signoff,0.487,0.000,0.084,0,0,1856210
+revb1-extra-drc-release-fill,drc,,,,,60542965,1856210
+revb1-slits-one-row,signoff,0.487,0.000,0.084,0,6,1856210
+revb1-slits-offgrid,signoff,0.487,0.000,0.084,0,104,1856210
+revb1-final-stream-drc,drc,,,,,0,1856210
