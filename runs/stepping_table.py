@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Before-and-after table of revision B and its steppings B0 and B1.
+
+Reads, from one build folder, signoff's report.json of satipo_revb,
+satipo_revb0 and satipo_revb1 and the own checks' logs of the three levels,
+and prints the table of a run record as reStructuredText. It judges
+nothing: it copies figures. Any file, figure or line it expects and does
+not find stops it with exit status 1, so that no cell of the table is
+left empty or guessed.
+
+    python3 runs/stepping_table.py build > table.rst
+"""
+import json
+import os
+import re
+import sys
+
+LEVELS = [("satipo_revb", "revb", "revision B"),
+          ("satipo_revb0", "revb0", "B0"),
+          ("satipo_revb1", "revb1", "B1")]
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+MODES = ["func", "shift", "capture", "bist", "extest"]
+
+
+class Missing(Exception):
+    pass
+
+
+def read(path):
+    if not os.path.isfile(path):
+        raise Missing(f"no file {path}")
+    with open(path) as handle:
+        return handle.read()
+
+
+def line(path, pattern):
+    text = read(path)
+    match = re.search(pattern, text, re.M)
+    if not match:
+        raise Missing(f"no line /{pattern}/ in {path}")
+    return match
+
+
+def figure(report, name):
+    if name not in report["figures"]:
+        raise Missing(f"no figure {name} in the report of {report['name']}")
+    return report["figures"][name]
+
+
+def item(report, check, name):
+    if check not in report["checks"]:
+        raise Missing(f"no check {check} in the report of {report['name']}")
+    for entry in report["checks"][check]["items"]:
+        if entry["name"] == name:
+            return entry
+    raise Missing(f"no item {check} {name} in the report of {report['name']}")
+
+
+def verdict(report):
+    checks = report["checks"]
+    passed = sum(1 for c in checks.values() if c["status"] == "pass")
+    opened = [k for k, c in checks.items() if c["status"] == "open"]
+    failed = [k for k, c in checks.items() if c["status"] == "fail"]
+    text = f"{report['verdict']}, {passed} passed"
+    if opened:
+        text += ", open: " + " ".join(opened)
+    if failed:
+        text += ", failed: " + " ".join(failed)
+    if report["not_run"]:
+        text += ", not run: " + " ".join(report["not_run"])
+    return text
+
+
+def column(build, level, folder):
+    report = json.loads(read(os.path.join(build, "signoff", level, "report.json")))
+    own = os.path.join(build, folder, "own")
+    cells = "{:,}, {:,}, {:,}, {:,}".format(*(int(figure(report, "cells_" + k))
+                                      for k in ("added", "removed", "resized", "moved")))
+    frozen = [entry["name"] for entry in report["checks"]["frozen"]["items"]
+              if entry["status"] == "pass" and entry["name"] != "listed"]
+    equiv = re.match(r"(\d+) of (\d+)", item(report, "equiv", "registers")["text"])
+    if not equiv:
+        raise Missing(f"equiv registers text of {level} unread")
+
+    def slack(kind, mode, corner):
+        return figure(report, f"{kind}_slack_{mode}_{corner}_ns")
+
+    hold = [min(slack("hold", m, c) for m in MODES) for c in CORNERS]
+    skew, insertion = [], None
+    for corner in CORNERS:
+        log = os.path.join(own, "clock-tree", f"func.{corner}.log")
+        skew.append(line(log, r"^PASS skew\s+([0-9.]+) ns").group(1))
+        if corner == CORNERS[0]:
+            insertion = line(log, r"^PASS insertion\s+([0-9.]+) ns").group(1)
+        line(log, r"^clock-tree func \S+: all passed$")
+    chains = line(os.path.join(build, folder, "scan", "chains.log"),
+                  r"^PASS spread: \d+ flops on \d+ chains of (\d+) to (\d+), spread ([0-9.]+)%")
+    tdm = [float(m) for m in re.findall(r"^PASS tdm_out\[\d+\]\s+valid ([0-9.]+) ns",
+                                        read(os.path.join(own, "tdm-out-valid", CORNERS[0] + ".log")), re.M)]
+    if len(tdm) != 8:
+        raise Missing(f"{len(tdm)} tdm_out lines for {level}, 8 expected")
+    vdd = line(os.path.join(own, "ir.log"), r"^PASS VDD\s+([0-9.]+) mV").group(1)
+    vss = line(os.path.join(own, "ir.log"), r"^PASS VSS\s+([0-9.]+) mV").group(1)
+    if folder == "revb":
+        spares = "no spares"
+    else:
+        use = line(os.path.join(build, folder, "spare-map", "spare-map.log"),
+                   r"^spares: (\d+) cells in \d+ clusters.*, \d+ free, (\d+) used")
+        spares = f"{use.group(2)} of {int(use.group(1)):,}"
+    lvs = item(report, "lvs", "top/satipo_chip")
+    pending = [f"{k} {e['name']}" for k, c in report["checks"].items()
+               if c["status"] == "open" for e in c["items"] if e["status"] != "pass"]
+    return {
+        "verdict": verdict(report),
+        "cells added, removed, resized, moved": cells,
+        "nets rerouted": f"{int(figure(report, 'nets_rerouted')):,}",
+        "``frozen`` items kept": ", ".join(frozen),
+        "equivalence, registers": f"{int(equiv.group(1)):,} of {int(equiv.group(2)):,}",
+        "setup WNS slow, func / shift": "{:+.3f} / {:+.3f} ns".format(
+            slack("setup", "func", CORNERS[0]), slack("setup", "shift", CORNERS[0])),
+        "setup WNS typical / fast, func": "{:+.3f} / {:+.3f} ns".format(
+            slack("setup", "func", CORNERS[1]), slack("setup", "func", CORNERS[2])),
+        "hold WNS slow / typical / fast": "{:+.3f} / {:+.3f} / {:+.3f} ns".format(*hold),
+        "own clock skew slow / typ / fast": " / ".join(skew) + " ns",
+        "own clock insertion, slow": insertion + " ns",
+        "scan chains, spread": f"{chains.group(1)} to {chains.group(2)}, {chains.group(3)}%",
+        "utilization": "{:.2f}%".format(figure(report, "utilisation_pct")),
+        "spares in use": spares,
+        "DRC check, LVS check": f"{report['checks']['drc']['status']}, {report['checks']['lvs']['status']}",
+        "LVS top": lvs["text"],
+        "IR drop (signoff) / own VDD, VSS": "{:.3f} / {}, {} mV".format(figure(report, "ir_drop_mv"), vdd, vss),
+        "TDM output valid, slow": f"{max(tdm):.3f} ns",
+        "open items": "; ".join(pending) if pending else "none",
+    }
+
+
+def table(rows, columns):
+    widths = [max(len(r) for r in rows)] + [max(len(c[r]) for r in rows) for c in columns]
+    heads = ["figure"] + [name for _, _, name in LEVELS]
+    widths = [max(w, len(h)) for w, h in zip(widths, heads)]
+    rule = "  ".join("=" * w for w in widths)
+    out = [rule, "  ".join(h.ljust(w) for h, w in zip(heads, widths)).rstrip(), rule]
+    for r in rows:
+        cells = [r] + [c[r] for c in columns]
+        out.append("  ".join(x.ljust(w) for x, w in zip(cells, widths)).rstrip())
+    out.append(rule)
+    return "\n".join(out)
+
+
+def main():
+    if len(sys.argv) != 2:
+        print(__doc__.strip().splitlines()[-1].strip(), file=sys.stderr)
+        return 2
+    build = sys.argv[1]
+    try:
+        columns = [column(build, level, folder) for level, folder, _ in LEVELS]
+    except (Missing, KeyError, ValueError) as error:
+        print(f"stepping-table: FAIL: {error}", file=sys.stderr)
+        return 1
+    print(f".. Generated by runs/stepping_table.py from {os.path.realpath(build)}.")
+    print()
+    print(table(list(columns[0].keys()), columns))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
