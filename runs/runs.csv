@@ -27,3 +27,7 @@ revb1-extra-drc-release-fill,drc,,,,,60542965,1856210
 revb1-slits-one-row,signoff,0.487,0.000,0.084,0,6,1856210
 revb1-slits-offgrid,signoff,0.487,0.000,0.084,0,104,1856210
 revb1-final-stream-drc,drc,,,,,0,1856210
+release-1.2-revb,signoff,0.505,0.000,0.087,0,0,1834843
+release-1.2-revb0,signoff,0.488,0.000,0.085,0,0,1856210
+release-1.2-revb1,signoff,0.487,0.000,0.084,0,0,1856210
+release-1.2-revb1-extra-drc,drc,,,,,0,1856210
