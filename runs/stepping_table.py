@@ -85,7 +85,6 @@ def column(build, level, folder):
     def slack(kind, mode, corner):
         return figure(report, f"{kind}_slack_{mode}_{corner}_ns")
 
-    hold = [min(slack("hold", m, c) for m in MODES) for c in CORNERS]
     skew, insertion = [], None
     for corner in CORNERS:
         log = os.path.join(own, "clock-tree", f"func.{corner}.log")
@@ -116,11 +115,9 @@ def column(build, level, folder):
         "nets rerouted": f"{int(figure(report, 'nets_rerouted')):,}",
         "``frozen`` items kept": ", ".join(frozen),
         "equivalence, registers": f"{int(equiv.group(1)):,} of {int(equiv.group(2)):,}",
-        "setup WNS slow, func / shift": "{:+.3f} / {:+.3f} ns".format(
-            slack("setup", "func", CORNERS[0]), slack("setup", "shift", CORNERS[0])),
-        "setup WNS typical / fast, func": "{:+.3f} / {:+.3f} ns".format(
-            slack("setup", "func", CORNERS[1]), slack("setup", "func", CORNERS[2])),
-        "hold WNS slow / typical / fast": "{:+.3f} / {:+.3f} / {:+.3f} ns".format(*hold),
+        **{f"{kind} WNS ``{mode}``, slow / typ / fast": "{:+.3f} / {:+.3f} / {:+.3f} ns".format(
+            *(slack(kind, mode, corner) for corner in CORNERS))
+           for kind in ("setup", "hold") for mode in MODES},
         "own clock skew slow / typ / fast": " / ".join(skew) + " ns",
         "own clock insertion, slow": insertion + " ns",
         "scan chains, spread": f"{chains.group(1)} to {chains.group(2)}, {chains.group(3)}%",
