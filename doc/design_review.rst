@@ -257,8 +257,9 @@ against the requirements, the released design and the sign-off command's
 documentation. The first four rows are that reading's findings. The others
 were found while the spare insertion, the patch mapping and the bench were
 built. The runs named here ran on one working-tree build of B0 and B1
-(run record Spare cells and revision B1), not yet in a clean-clone release
-run of the four levels.
+(run record Spare cells and revision B1); the clean-clone release 1.2 run
+(run record Release 1.2 run) rebuilt that build byte for byte and ended as
+it did.
 
 .. list-table::
    :header-rows: 1
