@@ -143,7 +143,7 @@ reason = "ready_half is loaded on the same bclk edge as ready_toggle and changes
 scheme = "qualified"
 from = ["u_core.u_mbist.fail"]
 to = ["u_tap.bist_register"]
-reason = "The fail flags settle in DRAIN before done rises and are cleared only by a new run, which needs start to fall and so drops done first. Capture-DR takes them only behind the synchronized done."
+reason = "Capture-DR takes the fail flags only behind the synchronized done. On B2 the flags are cleared only when READY starts a run, and done stays low from the 0 to 1 change of start that asks for the run until that run has drained, so done is never high while the flags change. On the parts before B2 a change of start in a run's last cycles starts the next run with done still high (interface specification, JTAG), and a capture then reads that run's flags so far."
 
 # port A of the audio buffers
 [[crossing]]

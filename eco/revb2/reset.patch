@@ -1,0 +1,301 @@
+diff -ruN a/rtl/satipo_chip.v b/rtl/satipo_chip.v
+--- a/rtl/satipo_chip.v
++++ b/rtl/satipo_chip.v
+@@ -43,6 +43,8 @@
+     wire       bclk;
+     wire       rst_clk_n;
+     wire       rst_bclk_n;
++    wire       rst_clk_pins_n;
++    wire       rst_bclk_pins_n;
+ 
+     wire [7:0] core_tdm_out;
+     wire [7:0] core_scan_out;
+@@ -88,14 +90,16 @@
+         .clk        (pin_clk),
+         .rst_n      (pin_rst_n),
+         .test_mode  (pin_test_mode),
+-        .rst_sync_n (rst_clk_n)
++        .rst_sync_n (rst_clk_n),
++        .rst_pins_n (rst_clk_pins_n)
+     );
+ 
+     satipo_reset_sync u_reset_bclk (
+         .clk        (bclk),
+         .rst_n      (pin_rst_n),
+         .test_mode  (pin_test_mode),
+-        .rst_sync_n (rst_bclk_n)
++        .rst_sync_n (rst_bclk_n),
++        .rst_pins_n (rst_bclk_pins_n)
+     );
+ 
+     // Core inputs are held idle under EXTEST. The tester drives these pins
+@@ -116,6 +120,8 @@
+         .bclk         (bclk),
+         .rst_clk_n    (rst_clk_n),
+         .rst_bclk_n   (rst_bclk_n),
++        .rst_pins_clk_n  (rst_clk_pins_n),
++        .rst_pins_bclk_n (rst_bclk_pins_n),
+         .test_mode    (pin_test_mode),
+         .scan_en      (pin_scan_en),
+         .tdm_fsync    (core_tdm_fsync),
+diff -ruN a/rtl/satipo_core.v b/rtl/satipo_core.v
+--- a/rtl/satipo_core.v
++++ b/rtl/satipo_core.v
+@@ -6,6 +6,8 @@
+     input         bclk,
+     input         rst_clk_n,
+     input         rst_bclk_n,
++    input         rst_pins_clk_n,
++    input         rst_pins_bclk_n,
+     input         test_mode,
+     input         scan_en,
+     input         tdm_fsync,
+@@ -197,6 +199,7 @@
+     satipo_spi_slave u_spi (
+         .clk             (clk),
+         .rst_n           (rst_clk_n),
++        .rst_pins_n      (rst_pins_clk_n),
+         .spi_sclk        (spi_sclk),
+         .spi_cs_n        (spi_cs_n),
+         .spi_mosi        (spi_mosi),
+@@ -211,6 +214,7 @@
+     satipo_host_regs u_host (
+         .clk             (clk),
+         .rst_n           (rst_clk_n),
++        .rst_pins_n      (rst_pins_clk_n),
+         .host_address    (spi_address),
+         .host_write      (spi_write),
+         .host_write_data (spi_write_data),
+@@ -636,6 +640,7 @@
+     satipo_tdm_tx u_tx (
+         .bclk           (bclk),
+         .rst_bclk_n     (rst_bclk_n),
++        .rst_pins_n     (rst_pins_bclk_n),
+         .clk            (clk),
+         .rst_clk_n      (rst_clk_n),
+         .frame_position (frame_position),
+diff -ruN a/rtl/satipo_host_regs.v b/rtl/satipo_host_regs.v
+--- a/rtl/satipo_host_regs.v
++++ b/rtl/satipo_host_regs.v
+@@ -2,6 +2,7 @@
+ module satipo_host_regs (
+     input  wire        clk,
+     input  wire        rst_n,
++    input  wire        rst_pins_n,
+     input  wire [15:0] host_address,
+     input  wire        host_write,
+     input  wire [31:0] host_write_data,
+@@ -84,7 +85,6 @@
+             qovf <= 1'b0;
+             clip_flag <= 1'b0;
+             done_flag <= 1'b0;
+-            irq <= 1'b0;
+         end else begin
+             if (ctrl_write) begin
+                 ctrl <= host_write_data[4:0];
+@@ -93,6 +93,14 @@
+             qovf <= (push & full) | (qovf & ~(status_write & host_write_data[1]));
+             clip_flag <= clip_set | (clip_flag & ~(status_write & host_write_data[8]));
+             done_flag <= done_set | (done_flag & ~(status_write & host_write_data[9]));
++        end
++    end
++
++    // Interrupt, on the pins' reset
++    always @(posedge clk or negedge rst_pins_n) begin
++        if (!rst_pins_n) begin
++            irq <= 1'b0;
++        end else begin
+             irq <= (overrun & ctrl[1]) | (qovf & ctrl[2]) | (clip_flag & ctrl[3]) | (done_flag & ctrl[4]);
+         end
+     end
+diff -ruN a/rtl/satipo_reset_sync.v b/rtl/satipo_reset_sync.v
+--- a/rtl/satipo_reset_sync.v
++++ b/rtl/satipo_reset_sync.v
+@@ -1,14 +1,22 @@
+-// Reset synchronizer, asserted at once and released on the second clock edge
++// Reset synchronizer. The registers that drive the pins are reset at once
++// when rst_n falls. Every other register of the domain enters reset on the
++// first clock edge after the fall, so that the SRAM pins that they drive
++// change only on a clock edge. Both leave reset on the second edge after
++// rst_n rises.
+ module satipo_reset_sync (
+     input  wire clk,
+     input  wire rst_n,
+     input  wire test_mode,
+-    output wire rst_sync_n
++    output wire rst_sync_n,
++    output wire rst_pins_n
+ );
+ 
+     reg stage1;
+     reg stage2;
++    reg clocked_stage1;
++    reg clocked_stage2;
+ 
++    // pin registers
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             stage1 <= 1'b0;
+@@ -19,8 +27,25 @@
+         end
+     end
+ 
++    // every other register
++    // clocked_stage1 keeps a reset that comes while the clock is stopped.
++    // clocked_stage2 has no clear of its own, so the reset reaches the
++    // domain on a clock edge.
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            clocked_stage1 <= 1'b0;
++        end else begin
++            clocked_stage1 <= 1'b1;
++        end
++    end
++
++    always @(posedge clk) begin
++        clocked_stage2 <= clocked_stage1;
++    end
++
+     // In test mode the pin resets the scanned registers directly, so the
+     // tester controls reset without clocking it through.
+-    assign rst_sync_n = test_mode ? rst_n : stage2;
++    assign rst_sync_n = test_mode ? rst_n : clocked_stage2;
++    assign rst_pins_n = test_mode ? rst_n : stage2;
+ 
+ endmodule
+diff -ruN a/rtl/satipo_spi_slave.v b/rtl/satipo_spi_slave.v
+--- a/rtl/satipo_spi_slave.v
++++ b/rtl/satipo_spi_slave.v
+@@ -6,6 +6,7 @@
+ module satipo_spi_slave (
+     input  wire        clk,
+     input  wire        rst_n,
++    input  wire        rst_pins_n,
+     input  wire        spi_sclk,
+     input  wire        spi_cs_n,
+     input  wire        spi_mosi,
+@@ -78,10 +79,20 @@
+         end
+     end
+ 
++    // Drive enable, on the pins' reset
++    always @(posedge clk or negedge rst_pins_n) begin
++        if (!rst_pins_n) begin
++            spi_miso_oe <= 1'b0;
++        end else if (cs_n_synced) begin
++            spi_miso_oe <= 1'b0;
++        end else if (select) begin
++            spi_miso_oe <= 1'b1;
++        end
++    end
++
+     // Framing
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            spi_miso_oe <= 1'b0;
+             phase <= COMMAND;
+             count <= 5'd0;
+             reading <= 1'b0;
+@@ -91,12 +102,9 @@
+         end else begin
+             word_done <= 1'b0;
+             if (cs_n_synced) begin
+-                spi_miso_oe <= 1'b0;
+                 phase <= COMMAND;
+                 count <= 5'd0;
+-            end else if (select) begin
+-                spi_miso_oe <= 1'b1;
+-            end else if (spi_miso_oe & rise) begin
++            end else if (~select & spi_miso_oe & rise) begin
+                 host_write_data <= received;
+                 count <= count + 5'd1;
+                 case (phase)
+diff -ruN a/rtl/satipo_tdm_tx.v b/rtl/satipo_tdm_tx.v
+--- a/rtl/satipo_tdm_tx.v
++++ b/rtl/satipo_tdm_tx.v
+@@ -7,6 +7,7 @@
+ module satipo_tdm_tx (
+     input  wire        bclk,
+     input  wire        rst_bclk_n,
++    input  wire        rst_pins_n,
+     input  wire        clk,
+     input  wire        rst_clk_n,
+     input  wire [8:0]  frame_position,
+@@ -89,38 +90,67 @@
+     generate
+         for (n = 0; n < 8; n = n + 1) begin : g_lane
+             localparam EARLY = 7 - n;
+-            reg  [31+EARLY:0] shift;
++            reg  [30+EARLY:0] shift;
++            reg               lead;
+             wire              load;
+ 
+             assign load = frame_position[4:0] == (5'd23 + n);
+ 
++            // The bit on the pin, lead, is the top of the register. It has
++            // the pins' reset, so that tdm_out sends 0 as soon as rst_n falls.
+             if (EARLY == 0) begin : g_last
+                 always @(posedge bclk or negedge rst_bclk_n) begin
+                     if (!rst_bclk_n) begin
+-                        shift <= 32'd0;
++                        shift <= 31'd0;
+                     end else if (!frame_run) begin
+-                        shift <= 32'd0;
++                        shift <= 31'd0;
+                     end else if (load) begin
+-                        shift <= word;
++                        shift <= word[30:0];
+                     end else begin
+-                        shift <= {shift[30:0], 1'b0};
++                        shift <= {shift[29:0], 1'b0};
++                    end
++                end
++
++                always @(posedge bclk or negedge rst_pins_n) begin
++                    if (!rst_pins_n) begin
++                        lead <= 1'b0;
++                    end else if (!frame_run) begin
++                        lead <= 1'b0;
++                    end else if (load) begin
++                        lead <= word[31];
++                    end else begin
++                        lead <= shift[30];
+                     end
+                 end
+             end else begin : g_early
++                wire [31+EARLY:0] loaded;
++
++                assign loaded = {shift[30+EARLY:31], word};
++
+                 always @(posedge bclk or negedge rst_bclk_n) begin
+                     if (!rst_bclk_n) begin
+-                        shift <= {(32+EARLY){1'b0}};
++                        shift <= {(31+EARLY){1'b0}};
+                     end else if (!frame_run) begin
+-                        shift <= {(32+EARLY){1'b0}};
++                        shift <= {(31+EARLY){1'b0}};
+                     end else if (load) begin
+-                        shift <= {shift[30+EARLY:31], word};
++                        shift <= loaded[30+EARLY:0];
++                    end else begin
++                        shift <= {shift[29+EARLY:0], 1'b0};
++                    end
++                end
++
++                always @(posedge bclk or negedge rst_pins_n) begin
++                    if (!rst_pins_n) begin
++                        lead <= 1'b0;
++                    end else if (!frame_run) begin
++                        lead <= 1'b0;
+                     end else begin
+-                        shift <= {shift[30+EARLY:0], 1'b0};
++                        lead <= shift[30+EARLY];
+                     end
+                 end
+             end
+ 
+-            assign tdm_out[n] = shift[31+EARLY];
++            assign tdm_out[n] = lead;
+         end
+     endgenerate
+ 

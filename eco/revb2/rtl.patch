@@ -1,0 +1,68 @@
+diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
+--- a/rtl/satipo_mbist.v
++++ b/rtl/satipo_mbist.v
+@@ -126,7 +126,7 @@
+                 run_request <= 1'b0;
+             end else if (start_sync & ~start_previous) begin
+                 run_request <= 1'b1;
+-            end else if (state == RUN) begin
++            end else if (state == READY) begin
+                 run_request <= 1'b0;
+             end
+         end
+@@ -200,8 +200,9 @@
+                     end
+                 end
+ 
++                // a new start ends the run early, and READY then starts it again
+                 RUN: begin
+-                    if (!select_sync | run_finished & address_done) begin
++                    if (!select_sync | run_request | run_finished & address_done) begin
+                         wait_count <= 3'd5;
+                         state <= DRAIN;
+                     end else if (!address_done) begin
+@@ -221,7 +222,7 @@
+                     if (wait_count != 3'd0) begin
+                         wait_count <= wait_count - 3'd1;
+                     end else if (select_sync) begin
+-                        done <= start_sync;
++                        done <= start_sync & start_previous & ~run_request;
+                         state <= READY;
+                     end else begin
+                         enable <= 1'b0;
+diff -ruN a/rtl/satipo_tap.v b/rtl/satipo_tap.v
+--- a/rtl/satipo_tap.v
++++ b/rtl/satipo_tap.v
+@@ -44,7 +44,7 @@
+     localparam [3:0] CODE_SAMPLE = 4'b0010;
+     localparam [3:0] CODE_MBIST  = 4'b1000;
+ 
+-    localparam [31:0] IDCODE_VALUE = 32'h35A70001;
++    localparam [31:0] IDCODE_VALUE = 32'h45A70001;
+ 
+     reg  [3:0]  state;
+     reg  [3:0]  next_state;
+diff -ruN a/rtl/satipo_tdm_rx.v b/rtl/satipo_tdm_rx.v
+--- a/rtl/satipo_tdm_rx.v
++++ b/rtl/satipo_tdm_rx.v
+@@ -65,14 +65,18 @@
+     assign start = tdm_fsync & ~fsync_last;
+     assign frame_run = framed & ~stop;
+ 
++    // fsync_last has no reset, so a sync that is already high when reset
++    // ends is not taken for a rising edge.
++    always @(posedge bclk) begin
++        fsync_last <= tdm_fsync;
++    end
++
+     always @(posedge bclk or negedge rst_bclk_n) begin
+         if (!rst_bclk_n) begin
+-            fsync_last <= 1'b0;
+             framed <= 1'b0;
+             frame_position <= 9'd0;
+             frame_half <= 1'b0;
+         end else begin
+-            fsync_last <= tdm_fsync;
+             framed <= ~stop & (framed | start);
+             if (start) begin
+                 frame_position <= 9'd0;
