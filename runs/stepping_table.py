@@ -1,23 +1,25 @@
 #!/usr/bin/env python3
-"""Before-and-after table of revision B and its steppings B0 and B1.
+"""Before-and-after table of revision B and its steppings.
 
-Reads, from one build folder, signoff's report.json of satipo_revb,
-satipo_revb0 and satipo_revb1 and the own checks' logs of the three levels,
-and prints the table of a run record as reStructuredText. It judges
-nothing: it copies figures. Any file, figure or line it expects and does
-not find stops it with exit status 1, so that no cell of the table is
+Reads, from one build folder, signoff's report.json of each level named
+(revision B, B0 and B1 when none is) and the own checks' logs of those
+levels, and prints the table of a run record as reStructuredText. It
+judges nothing: it copies figures. Any file, figure or line it expects and
+does not find stops it with exit status 1, so that no cell of the table is
 left empty or guessed.
 
-    python3 runs/stepping_table.py build > table.rst
+    python3 runs/stepping_table.py build [revb revb0 revb1 revb2] > table.rst
 """
 import json
 import os
 import re
 import sys
 
-LEVELS = [("satipo_revb", "revb", "revision B"),
-          ("satipo_revb0", "revb0", "B0"),
-          ("satipo_revb1", "revb1", "B1")]
+KNOWN = {"revb": ("satipo_revb", "revb", "revision B"),
+         "revb0": ("satipo_revb0", "revb0", "B0"),
+         "revb1": ("satipo_revb1", "revb1", "B1"),
+         "revb2": ("satipo_revb2", "revb2", "B2")}
+LEVELS = [KNOWN["revb"], KNOWN["revb0"], KNOWN["revb1"]]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "shift", "capture", "bist", "extest"]
 
@@ -145,10 +147,13 @@ def table(rows, columns):
 
 
 def main():
-    if len(sys.argv) != 2:
+    global LEVELS
+    if len(sys.argv) < 2 or any(name not in KNOWN for name in sys.argv[2:]):
         print(__doc__.strip().splitlines()[-1].strip(), file=sys.stderr)
         return 2
     build = sys.argv[1]
+    if len(sys.argv) > 2:
+        LEVELS = [KNOWN[name] for name in sys.argv[2:]]
     try:
         columns = [column(build, level, folder) for level, folder, _ in LEVELS]
     except (Missing, KeyError, ValueError) as error:

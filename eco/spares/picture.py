@@ -1,12 +1,15 @@
 # Picture of a stepping's layout with its spare cells, free ones in green
-# and those in use in red:
-#   klayout -zz -r eco/spares/picture.py -rd input=GDS -rd spares=spare_map.csv -rd output=PNG
+# and those in use in red, or in blue where their use starts with mark:
+#   klayout -zz -r eco/spares/picture.py -rd input=GDS -rd spares=spare_map.csv -rd output=PNG [-rd mark=B2]
 # Spares are drawn as 14 um squares, since most are under 10 um wide.
 
 import csv
 import sys
 
 import pya
+
+if "mark" not in globals():
+    mark = ""
 
 source = pya.Layout()
 source.read(input)
@@ -22,13 +25,13 @@ if not use:
 picture = pya.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell(top.name)
-order = ["die", "cell", "macro", "pad", "free", "used", "label"]
+order = ["die", "cell", "macro", "pad", "free", "used", "marked", "label"]
 layers = {kind: picture.layer(number, 0) for number, kind in enumerate(order, 1)}
 text = pya.TextGenerator.default_generator()
 half = int(7.0 / source.dbu)
 
 canvas.shapes(layers["die"]).insert(top.bbox())
-counts = {"free": 0, "used": 0}
+counts = {"free": 0, "used": 0, "marked": 0}
 named = 0
 for inst in top.each_inst():
     name = inst.cell.name
@@ -47,6 +50,8 @@ for inst in top.each_inst():
         instance = str(instance).replace("\\", "")
         if instance in use:
             kind = "free" if use[instance] == "free" else "used"
+            if mark and use[instance].startswith(mark + " "):
+                kind = "marked"
             counts[kind] += 1
             center = box.center()
             canvas.shapes(layers[kind]).insert(
@@ -55,9 +60,12 @@ for inst in top.each_inst():
             canvas.shapes(layers["cell"]).insert(box)
 if named == 0:
     sys.exit("picture: the GDS carries no instance names")
-if counts["free"] + counts["used"] != len(use):
-    sys.exit(f"picture: {counts['free'] + counts['used']} spares in the GDS, {len(use)} in the map")
-print(f"picture: {counts['free']} free and {counts['used']} used spares of {named} named cells")
+if sum(counts.values()) != len(use):
+    sys.exit(f"picture: {sum(counts.values())} spares in the GDS, {len(use)} in the map")
+if mark and counts["marked"] == 0:
+    sys.exit(f"picture: no spare in use by {mark}")
+print(f"picture: {counts['free']} free and {counts['used'] + counts['marked']} used spares of {named} named cells"
+      + (f", {counts['marked']} of them by {mark}" if mark else ""))
 
 for inst in top.each_inst():
     if not inst.cell.name.startswith("RM_IHPSG13"):
@@ -81,6 +89,7 @@ styles = {
     "pad": ("#bdbdbd", "#757575", 0, 1),
     "free": ("#2ca02c", "#1b5e20", 0, 1),
     "used": ("#d62728", "#8b0000", 0, 1),
+    "marked": ("#1f5fd6", "#0d2f8b", 0, 1),
     "label": ("#3e2700", "#3e2700", 0, 1),
 }
 for kind in order:
