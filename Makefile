@@ -26,6 +26,11 @@ include eco/spares/checks.mk
 include eco/revb1/revb1.mk
 include eco/revb1/layout.mk
 include eco/revb1/checks.mk
+include eco/revb2/revb2.mk
+include eco/revb2/layout.mk
+include eco/revb2/checks.mk
+include eco/revb2/ci.mk
+include eco/early.mk
 
 # function checks on the RTL
 bench:
@@ -56,9 +61,9 @@ early: $(FLOW_DIR)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/place.odb --out build/signoff/early -j $(THREADS)
 
 # landing checks: the function side, the layout side and the patched copies
-# of revision B and B1 side by side
+# of revision B, B1 and B2 side by side
 ci:
-	$(MAKE) -j 4 ci-function ci-layout ci-revb ci-revb1
+	$(MAKE) -j 5 ci-function ci-layout ci-revb ci-revb1 ci-revb2
 
 ci-function:
 	$(MAKE) model-check
@@ -73,9 +78,10 @@ ci-layout:
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off run,
 # then the own checks on the final netlist and layout, then the same for
-# revision B on its ECO database and for its steppings B0 (spare cells) and
-# B1 (metal-only) on theirs (SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# for every level). A stepping is built only when the one below it was.
+# revision B on its ECO database and for its steppings B0 (spare cells), B1
+# and B2 (metal-only) on theirs (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv for every level). A stepping is built only when the one
+# below it was.
 signoff: finish
 	failed=""; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) || failed="$$failed signoff"; \
@@ -89,6 +95,12 @@ signoff: finish
 	    $(MAKE) signoff-revb1 || failed="$$failed revb1"; \
 	    $(MAKE) base-layers-revb1 || failed="$$failed base-layers"; \
 	    $(MAKE) base-layers-case || failed="$$failed base-layers-case"; \
+	    if [ -s $(REVB1_FLOW)/final.gds ] && $(MAKE) revb2-sources eco-revb2; then \
+	      $(MAKE) signoff-revb2 || failed="$$failed revb2"; \
+	      $(MAKE) revb2-reset-timing || failed="$$failed revb2-reset-timing"; \
+	      $(MAKE) revb2-reset-timing-case || failed="$$failed revb2-reset-timing-case"; \
+	      $(MAKE) base-layers-revb2 || failed="$$failed base-layers-revb2"; \
+	    else failed="$$failed eco-revb2"; fi; \
 	  else failed="$$failed eco-revb1"; fi; \
 	else failed="$$failed eco-spares"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -98,9 +98,11 @@ views-revb:
 	    VIEWS_PARASITICS=$(REVB_SIGNOFF_OUT)/parasitics VIEWS_BSDL=$(REVB_BSDL)
 
 # Landing checks of the patched copy: model and cases, bench, mutants and
-# coverage, the round stage's saturate output and the BSDL
+# coverage, then the round stage's saturate output, the BSDL and the early
+# checks of revision B and B0 on its synthesized netlist, each of them run
+# even when another fails
 ci-revb:
 	$(MAKE) revb-sources
 	$(MAKE) -C $(REVB_SRC) -f model/model.mk model-check MODEL_BUILD=$(abspath $(REVB_DIR)/model)
 	$(SIGNOFF) run $(REVB_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/revb-ci -j $(THREADS)
-	$(MAKE) revb-round-check revb-round-check-case revb-bsdl
+	$(MAKE) -k revb-round-check revb-round-check-case revb-bsdl early-revb early-revb0

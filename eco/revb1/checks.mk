@@ -24,12 +24,12 @@ views-revb1:
 	@echo "make views-revb1: spare map read back against the layout: $$(grep -c ',free$$' $(REVB1_VIEWS)/test/satipo_chip_spares.csv) free spares"
 
 # Landing checks of the B1 copy: model and cases, lock, design and bench,
-# and the BSDL
+# then the BSDL and the early check on the synthesized netlist
 ci-revb1:
 	$(MAKE) revb1-sources
 	$(MAKE) -C $(REVB1_SRC) -f model/model.mk model-check MODEL_BUILD=$(abspath $(REVB1_DIR)/model)
 	$(SIGNOFF) run signoff/satipo_revb1.toml --only lock,design,bench --out build/signoff/revb1-ci -j $(THREADS)
-	$(MAKE) revb1-bsdl
+	$(MAKE) -k revb1-bsdl early-revb1
 
 # The kit's extra DRC rules, once on the B1 layout, in a run of their own
 # (over an hour); the shared settings leave them out at this size
