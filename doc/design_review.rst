@@ -382,3 +382,87 @@ it did.
        off the 5 nm grid (104 markers). 1.0.1, revision B and B0 keep the
        straps as released.
      - ``make drc-revb1``; ``drc`` and ``lvs`` of ``satipo_revb1``.
+
+Stepping B2
+-----------
+
+Three faults of the RTL that release 1.0.1, revision B and B1 share, each
+with the case that shows it, and the change of the plan's section Stepping
+B2 (metal-only) that mends it. The last rows were found while B2 was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - ``tdm_fsync`` high for 8 cycles a frame, ``rst_n`` low for 200 to
+       400 ns mid-frame and released while the sync is high, or rising at
+       the first or second edge after the release: the receiver takes the
+       third edge as frame position 0, frame 1 starts early at the next
+       true sync, and output frame 2 sends the last program's output half 0
+       on all 128 channels. With a sync 24 to 80 cycles wide the count is
+       off by one for good, so every frame sends the other half.
+     - high
+     - ``fsync_last`` has no reset, so a sync already high when reset ends
+       is not a rising edge; the first sync counted is a rise seen at the
+       third edge or later.
+     - ``test=resets``
+   * - MBIST ``start`` written 0 and then 1 50 to 4,800 core cycles into a
+       run: ``done`` reads 1 when the first run ends, with its flags, and no
+       second run happens. A change that lands in the run's drain starts a
+       second run with ``done`` still 1, and every capture during it reads
+       the flags gathered so far, so a faulty macro reads as passing.
+     - high
+     - The request is kept until ``READY`` takes it, a run ends early into
+       its drain when one comes, and the drain sets ``done`` only with
+       ``start`` high for two cycles and no request; the crossing entry of
+       the fail flags states the invariant.
+     - ``test=mbist``
+   * - A program writes a memory in most cycles, and ``rst_n`` falls at any
+       phase of ``clk``: the synchronizer's second stage clears at once, and
+       the registers behind each macro's address, data and enables change
+       between clock edges under an enable that is still high, so a macro
+       can write a wrong or mixed word with nothing to show it. The same
+       holds for port A of ``u_ain`` on ``tdm_bclk``.
+     - high
+     - Each synchronizer gets a clocked chain whose last stage has no
+       clear, so the domain enters reset on a clock edge, and every core
+       SRAM port's enable is gated by the reset; the registers behind the
+       pins keep the old chain, so the pins are still quiet at once without
+       clocks.
+     - ``make revb2-sram-check`` (the SRAM checker flags any macro input
+       that changes between its clock's edges under an enable);
+       ``make revb2-reset-timing`` and its case on B1
+   * - The first form of the reset change took the old second stage's clear
+       away. The core then kept its power-up state until the first clock
+       edge, and the BSDL check, whose SAMPLE holds ``rst_n`` low with the
+       clocks stopped, read ``spi_miso``, ``irq_n`` and ``tdm_out`` as
+       unknown: a board whose clock starts late would see the shared host
+       lines driven.
+     - medium
+     - The registers behind the pins (``spi_miso_oe``, ``irq``, each TDM
+       lane's top bit) keep the old chain through a spare mux.
+     - ``make revb2-bsdl``
+   * - With the clocked chain alone, the reset tree's leaves are reached
+       about 3.5 ns after the edge at the slow corner, and the cleared
+       registers feed the same deep logic as in operation: the pins of
+       six core ports (``u_state`` worst, its ``A_MEN`` 2.75 ns late)
+       settle after the next edge, where a write can still be under way.
+     - medium
+     - The enable of each of the eleven core ports is gated by the reset
+       net through a spare mux beside the port, so no access happens from
+       the edge after the reset's; the ``tdm_bclk`` ports settle within
+       their cycle.
+     - ``make revb2-reset-timing`` (the enables reached through their
+       gates within the cycle); its case on B1 fails on the six ports
+   * - The timer leaves preset and clear arcs out by default, so no sign-off
+       timing covers a reset that reaches the SRAM pins through the clear
+       pins of their registers, on any release.
+     - medium
+     - Our reset timing check enables them, fails where an input port
+       reaches an SRAM input without a register, and times each
+       synchronizer's paths to the SRAM inputs in ``func``.
+     - ``make revb2-reset-timing``; ``make revb2-reset-timing-case``

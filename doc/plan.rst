@@ -489,3 +489,90 @@ strap wider than 30 um and put 8.3 to 8.8% of slits into each strap, over
 the 6% that the main deck asks of any plate wider than 35 um with slits. The layers below Metal1 are
 left as B0 has them, and ``make base-layers-revb1`` compares them with
 B0's stream.
+
+Stepping B2 (metal-only)
+------------------------
+
+B2 mends three faults that 1.0.1, revision B and B1 share, in the metal and
+via layers of B1, from the spares that B1 left free. IDCODE goes to version
+4, so that a tester tells B2 from B1. The RTL, bench and BSDL generator
+change as patches in ``eco/revb2/``, applied after revision B's and B1's to
+a copy under ``build/revb2/src``. The level is ``satipo_revb2``, with B1's
+``[frozen]`` items and goals.
+
+==================================  =============================================  ===========================
+fault                               change                                         module
+==================================  =============================================  ===========================
+a frame sync already high when the  ``fsync_last`` loses its reset, so it always   ``satipo_tdm_rx``
+TDM side leaves reset counts as a   holds the sync of the edge before
+frame start
+a 0 to 1 change of the MBIST        the request is kept until ``READY`` takes it,  ``satipo_mbist``
+``start`` during a run is lost, and a run ends early into its drain when one
+one in the drain sets ``done``      comes, and the drain sets ``done`` only with
+over the next run's partial flags   ``start`` high for two cycles and no request
+``rst_n`` reaches the SRAM pins     a second, clocked chain in each reset          ``satipo_reset_sync``,
+between clock edges                 synchronizer resets the domain; the old chain  ``satipo_chip``,
+                                    keeps resetting the registers behind the pins  ``satipo_core``,
+                                    at once; the enable of every core SRAM port    ``satipo_spi_slave``,
+                                    is held off by the domain's reset              ``satipo_host_regs``,
+                                                                                   ``satipo_tdm_tx``, the
+                                                                                   three SRAM wrappers
+==================================  =============================================  ===========================
+
+Reset. Every register that drives an SRAM pin, directly or through logic,
+had its clear from ``rst_n`` through the second stage of its synchronizer,
+so a fall of ``rst_n`` changed address, data and enables in the middle of a
+cycle, with a write under way. On B2 each synchronizer has a second chain:
+``clocked_stage1`` is cleared by ``rst_n`` like ``stage1``, but
+``clocked_stage2`` has no clear, so the domain's reset tree falls only after
+a clock edge, and the SRAM pins change at the time of an ordinary transfer.
+A reset that comes while the clock is stopped is kept by
+``clocked_stage1`` and reaches the domain at the clock's first edge. The
+registers behind the pins (``spi_miso_oe``, ``irq`` and the top bit of each
+TDM output lane) keep the old chain through a spare mux, so that the pins
+are quiet at once, with or without clocks, as on the earlier parts. None of
+them reaches an SRAM pin.
+
+A clocked reset alone is not enough on ``clk``. The reset tree is slow (its
+leaves are reached about 3.5 ns after the clock edge at the slow corner),
+and the cleared registers then feed the same deep logic as in operation, so
+the pins of ``u_state``, the tap lines, two control-store macros and
+``u_aout`` port B settle up to about 2.8 ns after the next edge. Each of the
+eleven core ports therefore has its enable gated by the reset net itself
+(``A_MEN = (read | write) & rst_n`` in the wrappers), through a spare mux
+beside the port that takes the nearest net of the reset tree. The tree's
+fall reaches the mux well within the cycle, so the macro does no access
+from the edge after the one at which the domain enters reset, and the
+other pins may settle late. The ``tdm_bclk`` ports settle within their
+40.69 ns cycle and are not gated.
+
+``clocked_stage2`` samples a clear that can come at any time, so it can go
+metastable when ``rst_n`` falls near a clock edge. It settles long before
+the reset paths use up their slack to the SRAM pins, which is the margin
+that matters here, so the chain has no third stage and the release keeps
+its two edges.
+
+The timer leaves preset and clear arcs out by default, so ``signoff`` does
+not time a reset through the registers' clear pins. Our own check
+(``scripts/check_reset_timing.tcl``, ``make revb2-reset-timing``) enables
+them. It fails where an input port reaches an SRAM input with no register in
+between. From each synchronizer it times hold to every SRAM input, and for
+setup it passes a port whose inputs all settle within the cycle, or one
+whose enable is reached in time through a logic input of the reset net
+(the gate), in ``func`` at every corner. On B1 it fails on ``rst_n`` and on
+six ports (``make revb2-reset-timing-case``).
+
+Mapping. The patch script of B1 derives the logic changes from a synthesis
+of the B2 copy without the reset change (``make revb2-logic-synth``), since
+with it every register's reset pin would get a new net. Its copy for B2
+(``eco/revb2/scripts/``) names its cells ``revb2_*``, takes a register whose
+flop type changed with its reset ("``$_DFF_PN0_``" to "``$_DFF_P_``") by
+its name, and turns a tie of the patch into the nearest tie of the start
+that has room, since no spare gives a constant. ``eco/revb2/reset_edit.tcl``
+then wires the reset change inside B1's wiring script: two spare flops and a
+spare mux beside each synchronizer, the synchronizer's logic loads moved to
+the clocked chain, the ten pin registers moved to the new mux, and a spare
+mux at each of the eleven core SRAM enables. The
+clocked stages take the nearest ungated leaf of their own clock with room.
+``signoff``'s ``equiv`` then proves the final netlist against the synthesis
+of all B2 sources, in which Yosys merges ``clocked_stage1`` with ``stage1``.

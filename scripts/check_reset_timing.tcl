@@ -9,7 +9,9 @@ source [file join [file dirname [info script]] check_session.tcl]
 set sta_preset_clear_arcs_enabled 1
 
 # Macro inputs
-# Every input of the kit SRAMs but their clocks and the delay trim
+# Every input of the kit SRAMs but their clocks and the delay trim. In func
+# the BIST pins but BIST_EN are left out too: a macro takes them only with
+# BIST_EN high, which MBIST alone raises, and it is low in operation.
 set block [ord::get_db_block]
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -17,6 +19,7 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![$iterm isInputSignal] || [string match *CLK $pin] || [string match *_DLY $pin]} continue
+        if {$mode eq "func" && [string match *_BIST_* $pin] && ![string match *_BIST_EN $pin]} continue
         lappend macro_pins "[$inst getName]/$pin"
     }
 }
@@ -49,8 +52,7 @@ dict for {start count} $starts {
 # Clocked assertion
 # Each domain's reset comes from the last stage of its synchronizer, found
 # from the reset pin of a register that drives an SRAM port: the BIST
-# broadcast on clk, the input buffer write on bclk. Its paths through the
-# clear arcs must meet the SRAMs' setup and hold.
+# broadcast on clk, the input buffer write on bclk.
 set synchronizers {}
 foreach anchor {u_core/u_mbist/op_read* u_core/u_rx/busy*} {
     set reset_pins [get_pins -quiet $anchor/RESET_B]
@@ -63,21 +65,81 @@ foreach anchor {u_core/u_mbist/op_read* u_core/u_rx/busy*} {
     }
     lappend synchronizers [lindex $starts 0]
 }
+# Nets of a synchronizer's reset, from its output through its own gates
+# and the buffers of the tree, and the logic inputs that they feed
+proc reset_nets {inst} {
+    set prefix [lindex [split [get_full_name $inst] /] 0]
+    set nets [list [[[$::block findInst [get_full_name $inst]] findITerm Q] getNet]]
+    set gates {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)} $master] || [string match u_reset_*/* [$load getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] ne "RESET_B" && ![string match sg13g2_antenna* $master]} {
+                lappend gates "[$load getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $gates
+}
+
+# Each SRAM input must hold at the edge at which the domain enters reset.
+# A port whose inputs all settle within the cycle passes. One whose inputs
+# settle later passes only if its enable is held off in time: a path from
+# the synchronizer to its MEN pin through a logic input of the reset net,
+# which the clear arcs are not on, meets setup.
 foreach sync $synchronizers {
     set name [get_full_name $sync]
-    foreach {delay word} {max setup min hold} {
-        set paths [find_timing_paths -from $sync -to $macro_pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $paths] == 0} {
-            puts "FAIL $name: no $word path to an SRAM input"
+    set paths [find_timing_paths -from $sync -to $macro_pins -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        puts "FAIL $name: no hold path to an SRAM input"
+        incr failures
+    } else {
+        set slack [get_property [lindex $paths 0] slack]
+        puts [format "%-4s %s hold slack %.3f ns at %s" [expr {$slack >= 0.0 ? "PASS" : "FAIL"}] $name $slack \
+            [get_full_name [get_property [lindex $paths 0] endpoint]]]
+        incr failures [expr {$slack < 0.0}]
+    }
+    set gates [reset_nets [get_cells -of_objects $sync]]
+    set ports {}
+    foreach pin $macro_pins {
+        set pin_name [get_full_name $pin]
+        dict lappend ports [regsub {/(A|B)_[^/]*$} $pin_name {/\1}] $pin
+    }
+    dict for {port pins} $ports {
+        # Path objects last only until the next search, so their figures
+        # are read at once.
+        set paths [find_timing_paths -from $sync -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} continue
+        set slack [get_property [lindex $paths 0] slack]
+        set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+        if {$slack >= 0.0} {
+            puts [format "PASS %s port %s settles, setup slack %.3f ns" $name $port $slack]
+            continue
+        }
+        set enable [get_pins -quiet "[file dirname $port]/[file tail $port]_MEN"]
+        set held {}
+        if {[llength $enable] == 1 && [llength $gates] > 0} {
+            set held [find_timing_paths -from $sync -through [get_pins $gates] -to $enable -path_delay max \
+                -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {[llength $held] == 0} {
+            puts [format "FAIL %s port %s settles after the next edge (setup slack %.3f ns at %s) and its enable is not held off" \
+                $name $port $slack $endpoint]
             incr failures
             continue
         }
-        set path [lindex $paths 0]
-        set slack [get_property $path slack]
-        set ok [expr {$slack >= 0.0}]
-        puts [format "%-4s %s %s slack %.3f ns at %s" [expr {$ok ? "PASS" : "FAIL"}] $name $word $slack \
-            [get_full_name [get_property $path endpoint]]]
-        incr failures [expr {!$ok}]
+        set held_slack [get_property [lindex $held 0] slack]
+        puts [format "%-4s %s port %s held off, enable setup slack %.3f ns (other inputs %.3f ns)" \
+            [expr {$held_slack >= 0.0 ? "PASS" : "FAIL"}] $name $port $held_slack $slack]
+        incr failures [expr {$held_slack < 0.0}]
     }
 }
 set reached [find_timing_paths -from $synchronizers -to $macro_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]

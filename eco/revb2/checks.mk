@@ -37,7 +37,8 @@ picture-revb2:
 
 # Reset assertion at the SRAM pins, timed through the clear arcs at every
 # corner; then B1's database, whose reset reaches them from the rst_n pin,
-# which must fail (on estimated wiring, since the paths themselves fail it).
+# which must fail there (on estimated wiring, since the paths themselves
+# fail it), and fails on the ports that settle late as well.
 # Only func is judged: the memories must keep their words through a reset
 # in operation, while under MBIST they hold test patterns.
 .PHONY: revb2-reset-timing revb2-reset-timing-case
@@ -60,7 +61,6 @@ revb2-reset-timing-case:
 	  grep -E '^(PASS|FAIL|reset-timing)' $(REVB2_RESET_TIMING)/case-b1.log; \
 	  echo "revb2-reset-timing-case: the check passed B1"; exit 1; fi; \
 	grep -E '^(PASS|FAIL|reset-timing)' $(REVB2_RESET_TIMING)/case-b1.log; \
-	if ! grep -q '^FAIL rst_n reaches' $(REVB2_RESET_TIMING)/case-b1.log || \
-	   grep '^FAIL' $(REVB2_RESET_TIMING)/case-b1.log | grep -qv '^FAIL rst_n reaches'; then \
-	  echo "revb2-reset-timing-case: the check did not fail on the rst_n paths alone"; exit 1; fi; \
+	if ! grep -q '^FAIL rst_n reaches' $(REVB2_RESET_TIMING)/case-b1.log; then \
+	  echo "revb2-reset-timing-case: the check did not fail on the rst_n paths"; exit 1; fi; \
 	echo "revb2-reset-timing-case: the check failed on B1's rst_n paths, as it must"

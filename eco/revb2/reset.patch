@@ -210,6 +210,62 @@ diff -ruN a/rtl/satipo_spi_slave.v b/rtl/satipo_spi_slave.v
                  host_write_data <= received;
                  count <= count + 5'd1;
                  case (phase)
+diff -ruN a/rtl/satipo_sram_256x32_2p.v b/rtl/satipo_sram_256x32_2p.v
+--- a/rtl/satipo_sram_256x32_2p.v
++++ b/rtl/satipo_sram_256x32_2p.v
+@@ -76,6 +76,9 @@
+         end
+     endgenerate
+ 
++    // Port B's enable is held off from the edge at which the core enters
++    // reset, since the cleared registers settle its other pins only after
++    // the next edge. Port A's settle within a tdm_bclk cycle.
+     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+         .A_CLK       (port_a_clock),
+         .A_MEN       (a_read | a_write),
+@@ -95,7 +98,7 @@
+         .A_BIST_DIN  ({32{bist_data}}),
+         .A_BIST_BM   ({32{1'b1}}),
+         .B_CLK       (clk),
+-        .B_MEN       (b_read | b_write),
++        .B_MEN       ((b_read | b_write) & rst_clk_n),
+         .B_WEN       (b_write),
+         .B_REN       (b_read),
+         .B_ADDR      (b_addr),
+diff -ruN a/rtl/satipo_sram_512x32.v b/rtl/satipo_sram_512x32.v
+--- a/rtl/satipo_sram_512x32.v
++++ b/rtl/satipo_sram_512x32.v
+@@ -21,9 +21,12 @@
+     wire [31:0] capture_next;
+     reg  [31:0] capture;
+ 
++    // The enable is held off from the edge at which the domain enters
++    // reset, since the cleared registers settle the other pins only after
++    // the next edge.
+     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+         .A_CLK       (clk),
+-        .A_MEN       (read | write),
++        .A_MEN       ((read | write) & rst_n),
+         .A_WEN       (write),
+         .A_REN       (read),
+         .A_ADDR      (addr),
+diff -ruN a/rtl/satipo_sram_512x64.v b/rtl/satipo_sram_512x64.v
+--- a/rtl/satipo_sram_512x64.v
++++ b/rtl/satipo_sram_512x64.v
+@@ -27,9 +27,12 @@
+     assign write = |write_half;
+     assign write_mask = {{32{write_half[1]}}, {32{write_half[0]}}};
+ 
++    // The enable is held off from the edge at which the domain enters
++    // reset, since the cleared registers settle the other pins only after
++    // the next edge.
+     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+         .A_CLK       (clk),
+-        .A_MEN       (read | write),
++        .A_MEN       ((read | write) & rst_n),
+         .A_WEN       (write),
+         .A_REN       (read),
+         .A_ADDR      (addr),
 diff -ruN a/rtl/satipo_tdm_tx.v b/rtl/satipo_tdm_tx.v
 --- a/rtl/satipo_tdm_tx.v
 +++ b/rtl/satipo_tdm_tx.v

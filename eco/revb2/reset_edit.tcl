@@ -5,7 +5,8 @@
 # cleared by rst_n, and clocked_stage2, with its reset tied off, whose
 # output takes over the synchronizer's logic loads, so that the domain's
 # reset tree enters reset on a clock edge. A spare mux keeps the old stage2
-# output for the registers that drive the pins (rst_*_pins_n).
+# output for the registers that drive the pins (rst_*_pins_n), and one more
+# at each SRAM core port holds its enable off while the domain is in reset.
 
 set reset_fanout 8
 
@@ -252,8 +253,44 @@ dict for {sync registers} $pin_registers {
         $sync [$pins_net getName] [$mux getName] [expr {$mux_gap / double($micron)}] $moved]
 }
 
+# SRAM enables
+# The cleared registers settle the SRAM pins only after the next edge, so
+# the enable of every core port is held off by the reset net itself: a
+# spare mux (X = S ? A1 : A0, with A0 on its tie low) between the enable
+# and the macro, its select on the nearest net of the reset tree.
+set tree_root [reset_root [[[$block findInst {u_core/u_mbist/op_read$_DFF_PN0_}] findITerm RESET_B] getNet]]
+set gated 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin {A_MEN B_MEN} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set enable [$iterm getNet]
+        set clock [[$inst findITerm [string map {MEN CLK} $pin]] getNet]
+        # core ports only: those whose clock comes from the clk tree
+        if {[reset_root $clock] ne [reset_root [[[$block findInst {u_core/u_mbist/op_read$_DFF_PN0_}] findITerm CLK] getNet]]} continue
+        set where [centre_of $inst]
+        foreach other [$enable getITerms] {
+            if {[$other isOutputSignal]} {
+                set where [centre_of [$other getInst]]
+            }
+        }
+        lassign [reset_spare sg13g2_mux2_1 $where] mux gap
+        set gated_net [net_named "[$inst getName]_${pin}_held"]
+        $iterm disconnect
+        dict set touched_nets [$enable getName] $enable
+        reset_wire $mux "[$inst getName]/$pin" [list S [reset_tap $tree_root [centre_of $mux] 1] A1 $enable A0 tie X $gated_net]
+        reset_connect $iterm $gated_net
+        puts [format "revb2: %s/%s held off by %s, %.0f um from its driver" [$inst getName] $pin [$mux getName] \
+            [expr {$gap / double($micron)}]]
+        incr gated
+    }
+}
+puts "revb2: $gated SRAM enables held off by the reset"
+
 foreach name [dict keys $used] {
-    if {[string match "B2 *clocked_stage*" [dict get $used $name]] || [string match "B2 rst_*" [dict get $used $name]]} {
+    if {[string match "B2 *clocked_stage*" [dict get $used $name]] || [string match "B2 rst_*" [dict get $used $name]] ||
+        [string match "B2 *_MEN" [dict get $used $name]]} {
         [$block findInst $name] setDoNotTouch 1
     }
 }
