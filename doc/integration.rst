@@ -148,6 +148,15 @@ they are also the boundary-scan compliance pattern. ``irq_n`` is open drain
 and needs a pull-up on the board. ``spi_miso`` is released while ``spi_cs_n``
 is high, and the testbench keeps a pull-up on it as well.
 
+IEEE 1149.1 expects an undriven TMS, TDI or TRST* to act as a logic 1, but
+``tms``, ``tdi`` and ``trst_n`` sit on plain ``sg13g2_IOPadIn`` pads, because
+the kit has no input pad with a pull. The board must therefore pull up
+``tms`` and ``tdi``, pull ``trst_n`` up or hold it low in service, and hold
+``tck`` low when no tester drives it. On a board whose JTAG header is not
+fitted, floating ``tms`` and ``tdi`` could otherwise take the TAP out of
+Test-Logic-Reset and load EXTEST (0000), which hands ``tdm_out``, ``spi_miso``
+and ``irq_n`` to the boundary register.
+
 Board loads and drivers
 -----------------------
 
@@ -245,8 +254,9 @@ pin           frequency      period timed           notes
                              scan shift             south-west corner. Also shifts and captures
                                                     every scanned register in test mode
 ``tdm_bclk``  24.576 MHz     40.690 ns              512 cycles per frame (20.83 us). Must run for
-                                                    the TDM side to leave reset and for memory
-                                                    BIST to be entered and left
+                                                    the TDM side to leave reset (on B2 also for
+                                                    its registers behind the pins to enter it)
+                                                    and for memory BIST to be entered and left
 ``tck``       up to 10 MHz   100 ns                 TAP, boundary register and the BIST data
                                                     register
 ``spi_sclk``  up to 10 MHz   sampled by ``clk``     not a clock inside the chip. High and low must
@@ -320,14 +330,20 @@ step  action                                                                    
 1     Apply both supplies with ``test_mode``, ``scan_en``, ``rst_n`` and          test mode would hand the TDM pads to
       ``trst_n`` low                                                              the scan chains
 2     Run ``clk`` and ``tdm_bclk``                                                each domain leaves reset two edges of
-                                                                                  its own clock after ``rst_n`` rises
+                                                                                  its own clock after ``rst_n`` rises. On
+                                                                                  B2 the registers behind the pins also
+                                                                                  enter reset only at their clock's
+                                                                                  first edge
 3     Hold ``rst_n`` low for at least 200 ns and ``trst_n`` low for at least      minimum lengths of the interface
       100 ns                                                                      specification, Resets
 4     Release ``trst_n`` with ``tms`` high                                        the TAP and boundary registers take
                                                                                   ``trst_n`` directly, and the crossing
                                                                                   analysis assumes ``tms`` high there
-5     Release ``rst_n``                                                           ``tdm_out`` sends 0 until then, and
-                                                                                  ``spi_miso`` and ``irq_n`` are released
+5     Release ``rst_n``. Before B2, on a board whose sync is high for more than   ``tdm_out`` sends 0 until then, and
+      one cycle, release it while ``tdm_fsync`` is low, as the interface          ``spi_miso`` and ``irq_n`` are
+      specification, Resets, describes                                            released. Before B2 a sync already high
+                                                                                  as the TDM side leaves reset counts as
+                                                                                  a frame start
 6     Start SPI traffic at least 100 ns after ``rst_n`` rises. Load the control   the memories keep their contents
       store, coefficients, state and tap lines, then set ``CTRL.RUN``             through ``rst_n`` but are undefined
                                                                                   after power-up
@@ -338,6 +354,11 @@ step  action                                                                    
 The TAP keeps working while ``rst_n`` is low. Without ``trst_n`` it also
 reaches Test-Logic-Reset after five ``tck`` cycles with ``tms`` high.
 ``tdo`` is released while ``trst_n`` is low.
+
+Before B2, a reset that falls while the chip writes a memory can leave a
+wrong word, so a host that resets a running chip first stops its programs
+and lets the queue empty, as the interface specification describes under
+Resets.
 
 Scan test
 ---------
@@ -436,9 +457,11 @@ step  TAP action (SVF)                    what happens
 ====  ==================================  ============================================================
 
 The data register is 13 bits, bit 0 nearest ``tdo``. The fail flags are
-sticky for the run and read 0 until ``done`` is set, so a read before the end
-never shows a partial result. A tester that cannot loop on step 5 waits
-longer than the run with a margin of its own before a single read.
+sticky for the run and read 0 until ``done`` is set. On B2 a read before the
+end therefore never shows a partial result, and on earlier parts this holds
+as long as ``start`` changes only between runs, as below. A tester that
+cannot loop on step 5 waits longer than the run with a margin of its own
+before a single read.
 
 =====  ==============  ================================================  =============================
 bit    field           instance, or meaning                              macro
@@ -460,14 +483,23 @@ bit    field           instance, or meaning                              macro
 =====  ==============  ================================================  =============================
 
 For example, a stuck cell in ``u_aout`` reads back as 1003. To run again,
-write ``start`` as 0 and then as 1. Leaving MBIST during a run stops it with
-``done`` at 0, and a ``start`` still set when ``rst_n`` ends starts no run.
+write ``start`` as 0 and then as 1. Before B2, do so only after ``done`` has
+read 1, because a 0 to 1 change during a run is lost, and one in the drain at
+the run's end starts a new run while ``done`` reads 1 over its partial flags.
+On B2 a 0 to 1 change during a run ends that run and starts a whole new one,
+and ``done`` reads 0 until the new run has ended. Leaving MBIST during a run
+stops it with ``done`` at 0, and a ``start`` still set when ``rst_n`` ends
+starts no run.
 
 Boundary scan
 -------------
 
-The TAP follows IEEE 1149.1. The instruction register is 4 bits and captures
-0001, and IDCODE (0x15A70001) is selected after Test-Logic-Reset.
+The TAP follows IEEE 1149.1 except that ``tms``, ``tdi`` and ``trst_n`` have
+no pull-up on the chip (see I/O levels). The instruction register is 4 bits
+and captures 0001, and IDCODE is selected after Test-Logic-Reset. Its version
+field (bits 31:28) gives the revision, from 1 on release 1.0.1 to 4 on B2,
+with the full values in the interface specification, Revisions. The BSDL of
+each revision carries its own.
 
 ============  ======  ==============================  ======
 instruction   code    register                        length
@@ -490,8 +522,8 @@ outputs to the scan chains.
 the shared lines and see what the other chips drive. ``irq_n`` is open drain
 on the board's pull-up. Under EXTEST keep its data cell (bit 10) at 0 and
 use its control cell to pull the line low (1) or release it (0), because a 1
-in the data cell drives the line high against the other chips. The BSDL
-carries the same warning.
+in the data cell drives the line high against the other chips. The BSDL's
+design warning carries this and the board rule for the TAP pins.
 
 Under EXTEST the output pins follow the update registers while the core runs
 on unseen, with its TDM inputs at 0 and its SPI inputs idle. SAMPLE leaves

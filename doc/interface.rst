@@ -25,13 +25,22 @@ reads the counters of that program. B1 is made in the metal layers of B0
 alone. Items that only B1 has are marked "B1" below, and everything else on B1
 is as on revision B.
 
+B2 is B1 with three faults mended, again in the metal layers of B0's spares
+alone. On B2 the memories take ``rst_n`` at a clock edge, so a memory
+write in flight is never spoiled, a frame sync that is already high as the
+TDM side leaves reset does not count as a frame start, and a new 0 to 1 change of the MBIST
+``start`` bit during a run starts a whole new run. Rules that hold only on B2
+are marked "B2" below, next to what the earlier parts do instead. Everything
+else on B2, the host registers included, is as on B1.
+
 ==========  ==========  ==========================================================
-revision    IDCODE      clip indication
+revision    IDCODE      added host registers and bits
 ==========  ==========  ==========================================================
 1.0.1       0x15A70001  none: ``CTRL`` bit 3 and ``STATUS`` bit 8 read 0, and word
                         0x2007 is unmapped and reads 0
 B (B0)      0x25A70001  ``STATUS.CLIP``, ``CLIPS`` at 0x2007, ``CTRL.IRQ_CLIP_EN``
 B1          0x35A70001  as B, and ``STATUS.DONE``, ``CTRL.IRQ_DONE_EN``
+B2          0x45A70001  as B1
 ==========  ==========  ==========================================================
 
 The host tells them apart by the version field of IDCODE (bits 31:28),
@@ -198,8 +207,9 @@ Frame timing
 ------------
 
 A frame is 512 ``tdm_bclk`` cycles: 16 slots of 32 bits, most significant bit
-first. ``tdm_fsync`` is sampled on the rising edge of ``tdm_bclk``. The edge at
-which it is first seen high after being low is frame position 0, and it also
+first. ``tdm_fsync`` is sampled on the rising edge of ``tdm_bclk`` and may be
+high for 1 to 511 ``tdm_bclk`` cycles. Only the edge at which it is first seen
+high after being low counts. That edge is frame position 0, and it also
 samples bit 31 of slot 0 on every input lane. Each such edge restarts the
 position count. Position ``p = 32*slot + 31 - bit``.
 
@@ -209,13 +219,15 @@ frame for ``p = 0``), so a chip downstream on the same ``tdm_bclk`` and
 ``tdm_fsync`` samples it at position ``p``. Chips can therefore be cascaded
 with no delay in the frame.
 
-Frame ``k`` counts from 0 at the first frame sync after ``rst_n`` is released.
+Frame ``k`` counts from 0 at the first frame sync counted after ``rst_n`` is
+released (see Resets).
 
-* Input frame ``k`` is written to input buffer half ``h = k mod 2``. Eight
-  ``tdm_bclk`` edges after its last bit the input-ready event carries ``h`` to
-  the core, and the program's first control-store read follows within four
-  core cycles. The program starts on that event (if ``CTRL.RUN`` is set and no
-  program is running), reads input half ``h`` and writes output half ``h``.
+* Input frame ``k`` is written to input buffer half ``h = k mod 2``. At the
+  ``tdm_bclk`` edge of position 7 of the next frame, eight edges after its last
+  bit, the input-ready event carries ``h`` to the core, and the program's first
+  control-store read follows within five core cycles of that edge. The program
+  starts on that event (if ``CTRL.RUN`` is set and no program is running),
+  reads input half ``h`` and writes output half ``h``.
 * Output frame ``k`` sends output half ``k mod 2``. Outputs send 0 before
   the first frame sync, in frames 0 and 1, and in every frame while the chip is in reset or in memory BIST.
   Leaving memory BIST starts the count again, so the next frame sync begins
@@ -279,10 +291,31 @@ Host interface (SPI)
 
 SPI mode 0: ``spi_sclk`` idles low, ``spi_mosi`` is sampled on the rising edge,
 ``spi_miso`` changes after the falling edge. Bits are sent most significant
-first. The pins are sampled by the core clock, so ``spi_sclk`` high and low
-must each last at least 45 ns, ``spi_cs_n`` must fall at least 50 ns before
-the first rising edge, and stay high at least 100 ns between transactions.
-``spi_miso`` is valid 40 ns after the falling edge.
+first. The pins are sampled by the core clock through synchronizers, and that
+sets the timing below.
+
+=====================================================  ======  ======
+parameter                                              min     max
+=====================================================  ======  ======
+``spi_sclk`` high, and ``spi_sclk`` low                45 ns
+``spi_cs_n`` falling to the first rising ``spi_sclk``  50 ns
+``spi_mosi`` stable before rising ``spi_sclk``         10 ns
+``spi_mosi`` stable after rising ``spi_sclk``          20 ns
+last falling ``spi_sclk`` to ``spi_cs_n`` rising       0 ns
+``spi_cs_n`` high between transactions                 100 ns
+``spi_cs_n`` falling to ``spi_miso`` driven                    50 ns
+falling ``spi_sclk`` to ``spi_miso`` valid                     40 ns
+``spi_cs_n`` rising to ``spi_miso`` released                   50 ns
+=====================================================  ======  ======
+
+``spi_mosi`` passes through a synchronizer like that of ``spi_sclk`` and is
+taken in the core cycle that first sees ``spi_sclk`` high. It needs little
+setup and about one core period of hold, each widened by the skew of the two
+pin paths, and the pin timing bounds each path to one core period (8.68 ns).
+A mode 0 host that changes ``spi_mosi`` after the falling edge meets this
+with room to spare. No delay is needed between the last falling edge and
+``spi_cs_n`` rising, because the core has taken the last rising edge before
+``spi_sclk`` falls.
 
 A transaction starts when ``spi_cs_n`` falls: an 8-bit command, a 16-bit word
 address, then 32-bit data words. The address increments after each word. A
@@ -296,8 +329,8 @@ command  name        data phase
 other    ignored     none until ``spi_cs_n`` rises
 =======  ==========  ======================================================
 
-``spi_miso`` is driven while ``spi_cs_n`` is low, 0 outside the read data,
-and released within 50 ns of ``spi_cs_n`` rising.
+``spi_miso`` is driven while ``spi_cs_n`` is low, and it is 0 outside the read
+data.
 
 Host memory map (32-bit words):
 
@@ -316,8 +349,7 @@ word address       contents                                         access
 =================  ===============================================  ======
 
 The memories cannot be read by the host, and a read of a memory address
-gives 0. Any other address is ignored on write (it takes no queue entry) and
-reads 0.
+gives 0. Any other address reads 0.
 
 Registers:
 
@@ -346,15 +378,30 @@ address  name            access  bits
 =======  ==============  ======  =====================================================
 
 All registers reset to 0 except ``ID``. ``CTRL`` and ``STATUS`` writes take
-effect at once. All other writes go through a four-entry queue and reach their
-memory or register in cycles in which no program is running and memory BIST
-is not active, one per cycle, in the order written. A write that commits in
-the cycle of the input-ready event that starts a program is seen by that
-program. A write that finds the queue full is dropped and sets
-``STATUS.QOVF``. ``irq_n`` is driven low while ``OVERRUN & IRQ_OVERRUN_EN``,
-``QOVF & IRQ_QOVF_EN``, in revision B ``CLIP & IRQ_CLIP_EN``, or on B1
-``DONE & IRQ_DONE_EN`` holds. ``irq_n`` follows a flag one cycle after the
-flag's register, as for the other flags.
+effect at once. Writes to the memories and to the generator registers go
+through a four-entry queue and reach their memory or register in cycles in
+which no program is running and memory BIST is not active, one per cycle, in
+the order written. Writes to the read-only and unused words of 0x2000 to
+0x201B, and to any address outside the map, are ignored and take no queue
+entry. A write that commits in the cycle of the input-ready event that starts
+a program is seen by that program. A write that finds the queue full is
+dropped and sets ``STATUS.QOVF``. ``irq_n`` is driven low while
+``OVERRUN & IRQ_OVERRUN_EN``, ``QOVF & IRQ_QOVF_EN``, in revision B
+``CLIP & IRQ_CLIP_EN``, or on B1 ``DONE & IRQ_DONE_EN`` holds. ``irq_n``
+follows a flag one cycle after the flag's register, as for the other flags.
+
+Each queued word commits on its own. A program that starts between the
+commits of the two words of a control-store instruction therefore runs that
+instruction with one word new and one old, and the same holds for the two
+halves of a state word and for the three registers of a generator. To change
+an instruction while programs run, a host sends both words in one
+transaction early in a program, while ``STATUS.RUNNING`` reads 1, so that they
+wait in the queue and commit together after that program. A program runs for
+at least 2,059 core cycles (17.9 us) and the two-word write takes 88 SPI
+clocks (8.8 us at 10 MHz), so a write started in the first 9 us of a program
+lands wholly inside it. A host that cannot time its writes clears
+``CTRL.RUN``, waits for ``STATUS.RUNNING`` to read 0, writes both words and
+sets ``RUN`` again, and loses the frames that pass meanwhile.
 
 Requests that meet
 ------------------
@@ -379,9 +426,15 @@ that pointer                                        write commits after it
 memory BIST against operation                       no program starts, no queued write commits, TDM
                                                     outputs send 0 and inputs are ignored; SPI register
                                                     access continues; every memory's contents are lost
-EXTEST against the core's outputs                   the pins follow the boundary register; the core
-                                                    runs on unseen, with its TDM inputs at 0 and
-                                                    its SPI inputs idle (``spi_cs_n`` high)
+EXTEST against the core's outputs                   the pins follow the boundary register, and the
+                                                    core runs on unseen with its SPI inputs idle
+                                                    (``spi_cs_n`` high). Its ``tdm_fsync`` and
+                                                    ``tdm_in`` read 0 while ``tdm_bclk`` runs on, so
+                                                    the receiver keeps its frame timing, programs go
+                                                    on with zero input, and a frame that straddles the
+                                                    entry or the exit carries zeros in the slots
+                                                    received under EXTEST. A sync that is already high
+                                                    as EXTEST ends counts as a frame start
 a flag's event and a host write of 1 to that flag   the flag stays set: the event wins, for
 in one cycle                                        ``OVERRUN``, ``QOVF`` and (revision B) ``CLIP``
 a clip in the last instruction of a program and     the clip is in that program's ``CLIPS``
@@ -406,14 +459,33 @@ MBIST entered with ``DONE`` set (B1)                ``DONE`` keeps its value and
                                                     a running program ends first and sets ``DONE``; no
                                                     program runs under MBIST, so ``DONE`` is not set
                                                     again until operation resumes
+``start`` changed during an MBIST run               a 0 to 1 change ends the run and starts a whole
+                                                    new one, and ``done`` reads 0 until that one has
+                                                    ended (B2). Earlier parts lose a 0 to 1 change
+                                                    during a run, and one in the drain at its end
+                                                    starts a new run while ``done`` reads 1 (see
+                                                    JTAG). On every part a change to 0 lets the run go
+                                                    on to its end with ``done`` at 0
+``rst_n`` falling during a program's memory writes  the write in flight happens whole or not at all,
+                                                    and every other word keeps its contents (B2). On
+                                                    earlier parts it can leave a wrong word, at
+                                                    address 0 or at an address made of the bits of two
+                                                    (see Resets)
 ==================================================  ==================================================
 
 JTAG
 ----
 
-The TAP follows IEEE 1149.1. TDI and TMS are sampled on the rising edge of
-``tck``, and ``tdo`` changes on the falling edge and is released outside
-Shift-IR and Shift-DR. The instruction register is 4 bits and captures 0001.
+The TAP follows IEEE 1149.1 with one exception. The standard asks that an
+undriven TMS, TDI or TRST* act as a logic 1, but ``tms``, ``tdi`` and
+``trst_n`` sit on plain ``sg13g2_IOPadIn`` pads, because the kit has no input
+pad with a pull. Floating ``tms`` and ``tdi`` can take the TAP out of
+Test-Logic-Reset and load EXTEST, which hands ``tdm_out``, ``spi_miso`` and
+``irq_n`` to the boundary register, so the board must supply the pulls
+(Satipo-DSP integration notes, I/O levels). TDI and TMS are sampled on the
+rising edge of ``tck``, and ``tdo`` changes on the falling edge and is
+released outside Shift-IR and Shift-DR. The instruction register is 4 bits
+and captures 0001.
 
 ============  ======  ==============================  =========
 instruction   code    data register                   length
@@ -425,9 +497,9 @@ MBIST         1000    memory BIST                     13
 BYPASS        1111    bypass (and every other code)   1
 ============  ======  ==============================  =========
 
-IDCODE is selected after Test-Logic-Reset. Its value is 0x35A70001 on B1,
-0x25A70001 on revision B (B0) and 0x15A70001 on release 1.0.1: version 3, 2 or
-1, part number 0x5A70, manufacturer field 0, and bit 0 set.
+IDCODE is selected after Test-Logic-Reset. Its value for each part is in the
+Revisions table: the version field (1 to 4), part number 0x5A70,
+manufacturer field 0, and bit 0 set.
 
 Boundary register, bit 0 nearest ``tdo`` (shifted out first):
 
@@ -471,12 +543,27 @@ program has ended. ``tdm_bclk`` must run for MBIST to be entered and left,
 because the TDM side is halted by a handshake on its own clock. A 0 to 1 change of
 ``start`` at Update-DR runs March C- (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0,
 with solid backgrounds) on all eleven macros at once. It takes about 5,200
-core cycles. ``done`` then rises and the fail flags are valid. ``done`` reads 0 while
-``start`` is 0, so a stale result is never read. ``start`` is cleared by any
-other instruction and by Test-Logic-Reset, and a ``start`` still set when
-``rst_n`` ends starts no run. Leaving MBIST during a run stops it with
-``done`` at 0. Leaving MBIST returns to operation, and the host must load the
-memories again.
+core cycles. ``done`` then rises and the fail flags are valid. ``done`` reads
+0 while ``start`` is 0, so a stale result is never read. Writing ``start`` as
+0 during a run lets the run go on to its end with ``done`` at 0, and writing
+it as 1 again later starts a new run.
+
+On B2 a 0 to 1 change of ``start`` during a run ends that run and, after a
+drain of about 5 core cycles, starts a new whole run. ``done`` stays 0 from
+every 0 to 1 change until a whole run has ended after it, and the flags read
+with ``done`` are that run's (B2). On earlier parts a 0 to 1 change during a
+run is lost, and the run ends with ``done`` at 1 and its own flags. One that
+lands in the drain after the run's last operation (about 6 core cycles)
+starts a new run while ``done`` reads 1, so ``done`` then reads 1 over that
+run's partial flags. A host of those parts therefore changes ``start`` only
+between runs, writing it as 0 and then as 1 after ``done`` has read 1.
+
+``start`` is cleared by any other instruction and by Test-Logic-Reset, but
+not by ``rst_n``. After ``rst_n`` with MBIST still the instruction, operation
+stays halted under MBIST. A ``start`` still set when ``rst_n`` ends starts no
+run, so a run then needs ``start`` written as 0 and then as 1. Leaving MBIST
+during a run stops it with ``done`` at 0. Leaving MBIST returns to
+operation, and the host must load the memories again.
 
 Resets
 ------
@@ -491,13 +578,53 @@ reset             length   clears                                          relea
                            boundary update registers
 ================  =======  ==============================================  ===========
 
-The memories keep their contents through ``rst_n``. While ``rst_n`` is low,
-``tdm_out`` sends 0, ``spi_miso`` and ``irq_n`` are
-released, and TDM and SPI traffic is ignored. The TAP keeps working.
-A transaction may start 100 ns after ``rst_n`` rises, and a frame sync counts
-from the third ``tdm_bclk`` edge after it. While ``trst_n`` is low ``tdo`` is
-released and the core runs on (MBIST, if selected, ends). The TAP also reaches
-Test-Logic-Reset after five ``tck`` cycles with ``tms`` high.
+``rst_n`` reaches each domain, the core (``clk``) and the TDM side
+(``tdm_bclk``), through a reset synchronizer of its own, which releases the
+domain at the second edge of its clock after ``rst_n`` rises. In reset,
+``tdm_out`` sends 0, ``spi_miso`` and ``irq_n`` are released, and TDM and SPI
+traffic is ignored. The TAP keeps working. The registers that drive
+``tdm_out``, ``spi_miso`` and ``irq_n`` take the fall at once, without a clock
+edge, so these pins are quiet within about one core period of the pin, plus
+the output pad, whether or not the clocks run. On parts before B2 every
+register takes the fall so.
+
+On B2 every other register enters reset at the first edge of its own
+domain's clock after ``rst_n`` falls. The first stage of each synchronizer
+keeps a reset that came while its clock was stopped, so a domain whose clock
+starts late is reset at that clock's first edge, for one cycle if ``rst_n``
+has risen by then (B2).
+
+The memories keep their contents through ``rst_n``. On B2 the memories take
+the fall at a clock edge of their port: the access at that edge happens
+whole, and the core ports do no access from the next edge until the reset
+ends, so every word holds what the writes before the reset left in it (B2). On earlier parts the fall reaches the SRAM
+pins between clock edges, and a write in flight at that moment can leave a
+wrong word, at address 0 or at an address made of the bits of two. Program
+writes are in flight while a program runs, and host writes while the queue
+commits them. To reset one of those parts safely, the host clears
+``CTRL.RUN``, which starts no further program and lets a running one go on to
+its end, waits until ``STATUS`` shows ``RUNNING`` at 0 and no queue entries,
+sends no further write, and then pulls ``rst_n``. After a reset that came
+while a program ran, the host loads the state and tap lines again, and after
+one that came while host writes were queued it loads the control store,
+coefficients, state and tap lines again.
+
+A transaction may start 100 ns after ``rst_n`` rises. The first frame sync
+counted is a rise of ``tdm_fsync`` seen at the third ``tdm_bclk`` edge after
+``rst_n`` rises or later, and a sync already high at that edge does not count
+(B2). On earlier parts a sync that is already high at the third edge counts
+as a frame start. Frame 0 is then short and no program runs for it. Every
+later frame is counted one higher than from the first true sync, so the
+input and output halves are swapped (``STATUS.HALF`` shows it), and if frame
+0 lasted 500 ``tdm_bclk`` cycles or more, the frame after the first whole one
+sends whatever output half 0 held instead of 0. A board whose sync is high for more than one
+cycle avoids this on those parts by releasing ``rst_n`` while ``tdm_fsync`` is
+low and at least three ``tdm_bclk`` edges before it rises again. Two edges
+pass in reset, and the third covers a rise of ``rst_n`` close to an edge.
+
+While ``trst_n`` is low ``tdo`` is released and the core runs on (MBIST, if
+selected, ends). The TAP also reaches Test-Logic-Reset after five ``tck``
+cycles with ``tms`` high.
 
 Test modes
 ----------

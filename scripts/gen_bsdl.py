@@ -217,7 +217,9 @@ def render(cells, ports, linkage, sources):
     out.append('        "irq_n is open drain on a board pull-up, shared with other devices. " &')
     out.append('        "Under EXTEST keep its data cell (10) at 0 and use its control cell (9) " &')
     out.append('        "to pull low (1) or release (0), because a 1 in cell 10 drives the line high. " &')
-    out.append('        "MBIST is private and needs tdm_bclk running.";')
+    out.append('        "tms, tdi and trst_n have no pull-up on the chip, so the board must pull up " &')
+    out.append('        "tms and tdi, pull trst_n up or hold it low in service, and hold tck low " &')
+    out.append('        "when no tester drives it. MBIST is private and needs tdm_bclk running.";')
     out.append("")
     out.append(f"end {ENTITY};")
     return "\n".join(out) + "\n"
