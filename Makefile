@@ -29,6 +29,7 @@ include eco/revb1/checks.mk
 include eco/revb2/revb2.mk
 include eco/revb2/layout.mk
 include eco/revb2/checks.mk
+include eco/revb2/function.mk
 include eco/revb2/ci.mk
 include eco/early.mk
 
