@@ -416,8 +416,8 @@ B2 (metal-only) that mends it. The last rows were found while B2 was built.
        second run with ``done`` still 1, and every capture during it reads
        the flags gathered so far, so a faulty macro reads as passing.
      - high
-     - The request is kept until ``READY`` takes it, a run ends early into
-       its drain when one comes, and the drain sets ``done`` only with
+     - The request is kept until ``READY`` takes it and starts a whole run
+       after the one under way, and the drain sets ``done`` only with
        ``start`` high for two cycles and no request; the crossing entry of
        the fail flags states the invariant.
      - ``test=mbist``
@@ -458,6 +458,17 @@ B2 (metal-only) that mends it. The last rows were found while B2 was built.
        their cycle.
      - ``make revb2-reset-timing`` (the enables reached through their
        gates within the cycle); its case on B1 fails on the six ports
+   * - The first form of the MBIST change ended a run early into its drain
+       when a new start came. That gives a new next state to every register
+       of the run (address, element, phase, wait count): 58 patch cells,
+       mapped onto 72 spare gates up to 567 um from their places, and the
+       address counter failed setup by 7.09 ns at the slow corner (estimated
+       wiring, trial layout).
+     - medium
+     - The run under way goes on to its end, and the kept request starts a
+       whole run after it, so only ``run_request`` and ``done`` change; a
+       restart takes up to two runs.
+     - ``test=mbist``; ``slack`` of ``satipo_revb2``
    * - The timer leaves preset and clear arcs out by default, so no sign-off
        timing covers a reset that reaches the SRAM pins through the clear
        pins of their registers, on any release.

@@ -486,8 +486,8 @@ For example, a stuck cell in ``u_aout`` reads back as 1003. To run again,
 write ``start`` as 0 and then as 1. Before B2, do so only after ``done`` has
 read 1, because a 0 to 1 change during a run is lost, and one in the drain at
 the run's end starts a new run while ``done`` reads 1 over its partial flags.
-On B2 a 0 to 1 change during a run ends that run and starts a whole new one,
-and ``done`` reads 0 until the new run has ended. Leaving MBIST during a run
+On B2 a 0 to 1 change during a run lets that run end and starts a whole new
+one after it, and ``done`` reads 0 until the new run has ended. Leaving MBIST during a run
 stops it with ``done`` at 0, and a ``start`` still set when ``rst_n`` ends
 starts no run.
 

@@ -459,9 +459,9 @@ MBIST entered with ``DONE`` set (B1)                ``DONE`` keeps its value and
                                                     a running program ends first and sets ``DONE``; no
                                                     program runs under MBIST, so ``DONE`` is not set
                                                     again until operation resumes
-``start`` changed during an MBIST run               a 0 to 1 change ends the run and starts a whole
-                                                    new one, and ``done`` reads 0 until that one has
-                                                    ended (B2). Earlier parts lose a 0 to 1 change
+``start`` changed during an MBIST run               a 0 to 1 change lets the run end and starts a
+                                                    whole new one after it, and ``done`` reads 0
+                                                    until that one has ended (B2). Earlier parts lose a 0 to 1 change
                                                     during a run, and one in the drain at its end
                                                     starts a new run while ``done`` reads 1 (see
                                                     JTAG). On every part a change to 0 lets the run go
@@ -548,10 +548,11 @@ core cycles. ``done`` then rises and the fail flags are valid. ``done`` reads
 0 during a run lets the run go on to its end with ``done`` at 0, and writing
 it as 1 again later starts a new run.
 
-On B2 a 0 to 1 change of ``start`` during a run ends that run and, after a
-drain of about 5 core cycles, starts a new whole run. ``done`` stays 0 from
-every 0 to 1 change until a whole run has ended after it, and the flags read
-with ``done`` are that run's (B2). On earlier parts a 0 to 1 change during a
+On B2 a 0 to 1 change of ``start`` during a run or its drain is kept: the
+run goes on to its end, and a new whole run follows it, so a restart takes
+up to two runs (about 10,400 core cycles). ``done`` stays 0 from every 0 to
+1 change until a whole run has ended after it, and the flags read with
+``done`` are that run's (B2). On earlier parts a 0 to 1 change during a
 run is lost, and the run ends with ``done`` at 1 and its own flags. One that
 lands in the drain after the run's last operation (about 6 core cycles)
 starts a new run while ``done`` reads 1, so ``done`` then reads 1 over that

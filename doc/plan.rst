@@ -506,9 +506,9 @@ fault                               change                                      
 a frame sync already high when the  ``fsync_last`` loses its reset, so it always   ``satipo_tdm_rx``
 TDM side leaves reset counts as a   holds the sync of the edge before
 frame start
-a 0 to 1 change of the MBIST        the request is kept until ``READY`` takes it,  ``satipo_mbist``
-``start`` during a run is lost, and a run ends early into its drain when one
-one in the drain sets ``done``      comes, and the drain sets ``done`` only with
+a 0 to 1 change of the MBIST        the request is kept until ``READY`` takes it   ``satipo_mbist``
+``start`` during a run is lost, and and starts a whole run after the one under
+one in the drain sets ``done``      way, and the drain sets ``done`` only with
 over the next run's partial flags   ``start`` high for two cycles and no request
 ``rst_n`` reaches the SRAM pins     a second, clocked chain in each reset          ``satipo_reset_sync``,
 between clock edges                 synchronizer resets the domain; the old chain  ``satipo_chip``,
@@ -518,6 +518,12 @@ between clock edges                 synchronizer resets the domain; the old chai
                                                                                    ``satipo_tdm_tx``, the
                                                                                    three SRAM wrappers
 ==================================  =============================================  ===========================
+
+MBIST. Only the next state of ``run_request`` and ``done`` changes. A run
+that a new start interrupted would give a new next state to every register
+of the run as well, which in a first trial took 72 spare gates up to 567 um
+away and failed setup by 7 ns, so the run under way goes on to its end and
+the kept request starts a whole run after it.
 
 Reset. Every register that drives an SRAM pin, directly or through logic,
 had its clear from ``rst_n`` through the second stage of its synchronizer,

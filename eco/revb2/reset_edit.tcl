@@ -288,6 +288,53 @@ foreach inst [$block getInsts] {
 }
 puts "revb2: $gated SRAM enables held off by the reset"
 
+# Enable timing
+# The gate adds a mux and a detour to each enable. Where an input of the
+# enable's last two gates hangs at the end of a buffer chain, it moves to
+# the output of the chain's first buffer, which carries the same signal
+# earlier: u_state's enable took its write bit from the far end of the
+# 64-bit mask's buffer chain, 2.5 ns after its head.
+proc reset_chain_head {net} {
+    set head $net
+    while {1} {
+        set driver [driver_of $head]
+        if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
+        set above [[[$driver getInst] findITerm A] getNet]
+        set upper [driver_of $above]
+        if {$upper eq "" || ![string match sg13g2_buf* [[[$upper getInst] getMaster] getName]]} break
+        set head $above
+    }
+    return $head
+}
+
+set moved_taps 0
+foreach name [dict keys $used] {
+    if {![string match "B2 *_MEN" [dict get $used $name]]} continue
+    set enable [[[$block findInst $name] findITerm A1] getNet]
+    set last [driver_of $enable]
+    if {$last eq ""} continue
+    set gates [list [$last getInst]]
+    foreach iterm [[$last getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "" && ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            lappend gates [$driver getInst]
+        }
+    }
+    foreach gate $gates {
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set head [reset_chain_head $net]
+            if {$head eq $net || [net_inputs $head] + 1 > $reset_fanout} continue
+            reset_reconnect $iterm $head
+            puts "revb2: [$gate getName]/[[$iterm getMTerm] getName] from [$net getName] to the chain head [$head getName]"
+            incr moved_taps
+        }
+    }
+}
+puts "revb2: $moved_taps enable inputs moved to their chain heads"
+
 foreach name [dict keys $used] {
     if {[string match "B2 *clocked_stage*" [dict get $used $name]] || [string match "B2 rst_*" [dict get $used $name]] ||
         [string match "B2 *_MEN" [dict get $used $name]]} {

@@ -10,20 +10,12 @@ diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
                  run_request <= 1'b0;
              end
          end
-@@ -200,8 +200,9 @@
-                     end
-                 end
- 
-+                // a new start ends the run early, and READY then starts it again
-                 RUN: begin
--                    if (!select_sync | run_finished & address_done) begin
-+                    if (!select_sync | run_request | run_finished & address_done) begin
-                         wait_count <= 3'd5;
-                         state <= DRAIN;
-                     end else if (!address_done) begin
-@@ -221,7 +222,7 @@
+@@ -220,8 +220,10 @@
+                 DRAIN: begin
                      if (wait_count != 3'd0) begin
                          wait_count <= wait_count - 3'd1;
++                    // A start that came during the run or its drain waits
++                    // for READY to run it whole, so done stays low.
                      end else if (select_sync) begin
 -                        done <= start_sync;
 +                        done <= start_sync & start_previous & ~run_request;
