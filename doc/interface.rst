@@ -26,12 +26,13 @@ alone. Items that only B1 has are marked "B1" below, and everything else on B1
 is as on revision B.
 
 B2 is B1 with three faults mended, again in the metal layers of B0's spares
-alone. On B2 the memories take ``rst_n`` at a clock edge, so a memory
-write in flight is never spoiled, a frame sync that is already high as the
-TDM side leaves reset does not count as a frame start, and a new 0 to 1 change of the MBIST
-``start`` bit during a run starts a whole new run. Rules that hold only on B2
-are marked "B2" below, next to what the earlier parts do instead. Everything
-else on B2, the host registers included, is as on B1.
+alone. On B2 the memories take ``rst_n`` at a clock edge, so a memory write
+in flight is never spoiled, a frame sync that is already high as the TDM
+side leaves reset does not count as a frame start, and a 0 to 1 change of
+the MBIST ``start`` bit during a run is kept and runs whole after it. Rules
+that hold only on B2 are marked "B2" below, next to what the earlier parts
+do instead. Everything else on B2, the host registers included, is as on
+B1.
 
 ==========  ==========  ==========================================================
 revision    IDCODE      added host registers and bits
@@ -597,7 +598,7 @@ has risen by then (B2).
 
 The memories keep their contents through ``rst_n``. On B2 the memories take
 the fall at a clock edge of their port: the access at that edge happens
-whole, and the core ports do no access from the next edge until the reset
+whole, and no port does an access from the next edge until the reset
 ends, so every word holds what the writes before the reset left in it (B2). On earlier parts the fall reaches the SRAM
 pins between clock edges, and a write in flight at that moment can leave a
 wrong word, at address 0 or at an address made of the bits of two. Program
