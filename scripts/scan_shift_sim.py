@@ -31,6 +31,7 @@ UNSCANNED = re.compile(r"^(u_tap/|u_boundary/)|(^|/)stage1(\$|$)")
 STATEMENT = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 TIE_OUTPUT = re.compile(r"\.L_(?:LO|HI)\(\s*\\?(\S+?)\s*\)")
 CLOCK_PIN = re.compile(r"\.(?:CLK|GATE_N)\(([^)]*)\)")
+SCAN_PINS = re.compile(r"\.(SCD|SCE)\(([^)]*)\)")
 
 
 def fail(message):
@@ -69,17 +70,23 @@ def main():
     with open(args.netlist) as netlist_file:
         netlist = netlist_file.read()
     # Spare flops and latches have their clock pin on a tie cell and stay
-    # off the chains.
+    # off the chains, and so do spare scan flops that a metal-only change
+    # wired as plain flops, with scan input and enable on tie cells.
     tie_nets = set(TIE_OUTPUT.findall(netlist))
     flops = []
     plain = []
     latches = 0
     spares = 0
+    plain_spares = 0
     for cell, name, pins in STATEMENT.findall(netlist):
         bare = name[1:] if name.startswith("\\") else name
         clock = CLOCK_PIN.search(pins)
         if clock and clock.group(1).strip().lstrip("\\") in tie_nets and re.match(r"sg13g2_(sdfr|dllr)", cell):
             spares += 1
+            continue
+        scan = dict((pin, net.strip().lstrip("\\")) for pin, net in SCAN_PINS.findall(pins))
+        if cell.startswith("sg13g2_sdfr") and len(scan) == 2 and all(net in tie_nets for net in scan.values()):
+            plain_spares += 1
             continue
         if re.match(r"sg13g2_s?dfr", cell):
             flops.append((cell, name))
@@ -89,7 +96,8 @@ def main():
             latches += 1
     scan_count = sum(1 for cell, _ in flops if cell.startswith("sg13g2_sdf"))
     print(f"scan: {args.netlist}: {scan_count} scan flops, {len(flops) - scan_count} others, {latches} latches"
-          + (f", {spares} spare flops and latches with a tied clock left out" if spares else ""))
+          + (f", {spares} spare flops and latches with a tied clock left out" if spares else "")
+          + (f", {plain_spares} scan flops with tied scan input and enable left out" if plain_spares else ""))
     print(f"scan: {args.chains}: chains of {' '.join(map(str, lengths))} flops, {lockups} lockup latches")
     if plain:
         fail(f"{len(plain)} flops off the chains that should be on one, such as {plain[0]}")

@@ -200,7 +200,8 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 
 # Every scan flop on exactly one chain, but spare flops, whose scan input
-# and clock are tied
+# and clock are tied, and spares that a metal-only change wired as plain
+# flops, whose scan input and enable are tied
 proc tied {inst pin} {
     set net [[$inst findITerm $pin] getNet]
     if {$net eq "NULL"} {
@@ -211,10 +212,13 @@ proc tied {inst pin} {
 }
 set off_chain {}
 set spares 0
+set plain_spares 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
         if {[tied $inst SCD] && [tied $inst CLK]} {
             incr spares
+        } elseif {[tied $inst SCD] && [tied $inst SCE]} {
+            incr plain_spares
         } else {
             lappend off_chain [$inst getName]
         }
@@ -225,6 +229,9 @@ if {[llength $off_chain]} {
 }
 if {$spares} {
     puts "scan: $spares spare flops with tied scan input and clock left out"
+}
+if {$plain_spares} {
+    puts "scan: $plain_spares scan flops with tied scan input and enable, wired as plain flops, left out"
 }
 
 # Description
