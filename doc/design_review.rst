@@ -469,6 +469,15 @@ B2 (metal-only) that mends it. The last rows were found while B2 was built.
        whole run after it, so only ``run_request`` and ``done`` change; a
        restart takes up to two runs.
      - ``test=mbist``; ``slack`` of ``satipo_revb2``
+   * - The scan tracer stopped on B2 (``scan: 4 scan flops on no chain, such
+       as spare_36_flop_1``): the clocked reset stages are spare scan flops
+       with a clock but no chain.
+     - low
+     - They stay off the chains, as the synchronizers' first stages do, and
+       the tracer and the shift simulation leave out a scan flop whose scan
+       input and enable are tied, and count it.
+     - ``make signoff-revb2`` (scan chains, spread and shift simulation);
+       B1's chain table traced again with the new tracer is unchanged
    * - The timer leaves preset and clear arcs out by default, so no sign-off
        timing covers a reset that reaches the SRAM pins through the clear
        pins of their registers, on any release.

@@ -552,6 +552,11 @@ from the edge after the one at which the domain enters reset, and the
 other pins may settle late. The ``tdm_bclk`` ports settle within their
 40.69 ns cycle and are not gated.
 
+The four clocked stages are spare scan flops wired as plain flops, with
+scan input and enable on their ties, and stay off the chains as the
+synchronizers' first stages do: in test mode the pin bypasses them. The
+scan tracer and the shift simulation leave them out and count them.
+
 ``clocked_stage2`` samples a clear that can come at any time, so it can go
 metastable when ``rst_n`` falls near a clock edge. It settles long before
 the reset paths use up their slack to the SRAM pins, which is the margin

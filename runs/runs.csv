@@ -31,3 +31,7 @@ release-1.2-revb,signoff,0.505,0.000,0.087,0,0,1834843
 release-1.2-revb0,signoff,0.488,0.000,0.085,0,0,1856210
 release-1.2-revb1,signoff,0.487,0.000,0.084,0,0,1856210
 release-1.2-revb1-extra-drc,drc,,,,,0,1856210
+revb1-b2-session,signoff,0.487,0.000,0.084,0,0,1856210
+revb2-mbist-early-end-trial,eco,-7.092,,,,,1856210
+revb2-first-signoff,signoff,-0.193,-0.193,,0,,1856210
+revb2-worktree,signoff,0.665,0.000,0.082,0,0,1856210

@@ -75,3 +75,22 @@ satipo_revb1,setup_slack_ns,0.48748
 satipo_revb1,synth_cells,30239
 satipo_revb1,timed_endpoints,61470
 satipo_revb1,wire_length_um,2.31126e+06
+satipo_revb2,bench_bist_end_ns,1.94918e+07
+satipo_revb2,bench_bist_start_ns,1.94488e+07
+satipo_revb2,bench_macs_per_frame,2048
+satipo_revb2,bench_program_cycles,2059
+satipo_revb2,bench_program_end_ns,1.939e+07
+satipo_revb2,bench_program_start_ns,1.93067e+07
+satipo_revb2,cell_area_um2,594285
+satipo_revb2,core_area_um2,3.5009e+06
+satipo_revb2,die_area_um2,6.74353e+06
+satipo_revb2,excepted_endpoints,15394
+satipo_revb2,exceptions,44
+satipo_revb2,hold_slack_ns,0.082401
+satipo_revb2,max_delays_ns,8.68
+satipo_revb2,period_ns,8.68
+satipo_revb2,power_mw,78.4822
+satipo_revb2,setup_slack_ns,0.665255
+satipo_revb2,synth_cells,30517
+satipo_revb2,timed_endpoints,61496
+satipo_revb2,wire_length_um,2.32775e+06
