@@ -189,9 +189,12 @@ TDM output valid, slow                    9.463 ns                              
 open items                                routing top_layer                                        routing top_layer
 ========================================  =======================================================  =======================================================
 
-Runs table rows: ``revb1-b2-session``, ``revb2-mbist-early-end-trial`` (the
-trial's estimated wiring), ``revb2-first-signoff`` (stopped after ``slack``,
-hold not read) and ``revb2-worktree``.
+Runs table rows: ``revb1-b2-session``, ``revb2-reset-first-form-bsdl`` (the
+BSDL check's failure, no layout), ``revb2-reset-timing-clocked-chain-only``
+(the reset timing check's worst port on B1's layout, estimated wiring),
+``revb2-mbist-early-end-trial`` (the trial's estimated wiring),
+``revb2-first-signoff`` (stopped after ``slack``, hold not read) and
+``revb2-worktree``.
 
 Not run: ``make views-revb2``, the kit's extra DRC rules on B2's stream,
 and a clean-clone ``make signoff`` over the five levels.

@@ -35,3 +35,6 @@ revb1-b2-session,signoff,0.487,0.000,0.084,0,0,1856210
 revb2-mbist-early-end-trial,eco,-7.092,,,,,1856210
 revb2-first-signoff,signoff,-0.193,-0.193,,0,,1856210
 revb2-worktree,signoff,0.665,0.000,0.082,0,0,1856210
+early-eco-ci-trial,early,,,,,,
+revb2-reset-first-form-bsdl,bench,,,,,,
+revb2-reset-timing-clocked-chain-only,eco,-2.748,,,,,1856210
