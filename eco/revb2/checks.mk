@@ -6,7 +6,12 @@ REVB2_IDCODE := 0x45A70001
 # table, on which B2 changes nothing
 $(eval $(call stepping,revb2,$(REVB2_DIR),$(REVB2_SRC),$(REVB1_FLOW),$(REVB2_IDCODE),signoff/program_power_revb2.toml,))
 
-.PHONY: views-revb2 base-layers-revb2 picture-revb2
+.PHONY: views-revb2 base-layers-revb2 picture-revb2 drc-revb2
+
+# The kit's full deck, extra rules included, on B2's stream
+drc-revb2:
+	$(SIGNOFF) run signoff/satipo_revb2_drc.toml --only drc --out build/signoff/satipo_revb2_drc -j $(THREADS)
+
 
 # Hand-off views of B2, as for B1, with the BSDL of the B2 copy and the
 # spare map, which is read back against the layout

@@ -66,7 +66,15 @@ diff -ruN a/rtl/satipo_core.v b/rtl/satipo_core.v
          .host_address    (spi_address),
          .host_write      (spi_write),
          .host_write_data (spi_write_data),
-@@ -636,6 +640,7 @@
+@@ -617,6 +621,7 @@
+     satipo_tdm_rx u_rx (
+         .bclk             (bclk),
+         .rst_bclk_n       (rst_bclk_n),
++        .rst_pins_n       (rst_pins_bclk_n),
+         .clk              (clk),
+         .rst_clk_n        (rst_clk_n),
+         .tdm_fsync        (tdm_fsync),
+@@ -636,6 +641,7 @@
      satipo_tdm_tx u_tx (
          .bclk           (bclk),
          .rst_bclk_n     (rst_bclk_n),
@@ -74,6 +82,14 @@ diff -ruN a/rtl/satipo_core.v b/rtl/satipo_core.v
          .clk            (clk),
          .rst_clk_n      (rst_clk_n),
          .frame_position (frame_position),
+@@ -715,6 +721,7 @@
+     satipo_mbist u_mbist (
+         .clk               (clk),
+         .rst_n             (rst_clk_n),
++        .rst_pins_n        (rst_pins_clk_n),
+         .mbist_select      (mbist_select),
+         .mbist_start       (mbist_start),
+         .mbist_done        (mbist_done),
 diff -ruN a/rtl/satipo_host_regs.v b/rtl/satipo_host_regs.v
 --- a/rtl/satipo_host_regs.v
 +++ b/rtl/satipo_host_regs.v
@@ -108,16 +124,77 @@ diff -ruN a/rtl/satipo_host_regs.v b/rtl/satipo_host_regs.v
              irq <= (overrun & ctrl[1]) | (qovf & ctrl[2]) | (clip_flag & ctrl[3]) | (done_flag & ctrl[4]);
          end
      end
+diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
+--- a/rtl/satipo_mbist.v
++++ b/rtl/satipo_mbist.v
+@@ -9,6 +9,7 @@
+ module satipo_mbist (
+     input  wire        clk,
+     input  wire        rst_n,
++    input  wire        rst_pins_n,
+     input  wire        mbist_select,
+     input  wire        mbist_start,
+     output wire        mbist_done,
+@@ -132,13 +133,25 @@
+         end
+     end
+ 
++    // Halt request
++    // It crosses into tdm_bclk, so it takes rst_n at once. A TDM side whose
++    // clock is stopped across the reset then finds no request from before it.
++    always @(posedge clk or negedge rst_pins_n) begin
++        if (!rst_pins_n) begin
++            halt_request <= 1'b0;
++        end else if ((state == OFF) & select_sync) begin
++            halt_request <= 1'b1;
++        end else if (((state == HALT) & ~select_sync) | ((state == UNSWITCH) & (&port_a_on_bclk))) begin
++            halt_request <= 1'b0;
++        end
++    end
++
+     // entry, run and exit
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             state <= OFF;
+             wait_count <= 3'd0;
+             active <= 1'b0;
+-            halt_request <= 1'b0;
+             clock_select <= 1'b0;
+             enable <= 1'b0;
+             done <= 1'b0;
+@@ -156,14 +169,12 @@
+                 OFF: begin
+                     if (select_sync) begin
+                         active <= 1'b1;
+-                        halt_request <= 1'b1;
+                         state <= HALT;
+                     end
+                 end
+ 
+                 HALT: begin
+                     if (!select_sync) begin
+-                        halt_request <= 1'b0;
+                         state <= RELEASE;
+                     end else if (tdm_halt_ack & ~core_busy) begin
+                         clock_select <= 1'b1;
+@@ -241,7 +252,6 @@
+ 
+                 UNSWITCH: begin
+                     if (&port_a_on_bclk) begin
+-                        halt_request <= 1'b0;
+                         state <= RELEASE;
+                     end
+                 end
 diff -ruN a/rtl/satipo_reset_sync.v b/rtl/satipo_reset_sync.v
 --- a/rtl/satipo_reset_sync.v
 +++ b/rtl/satipo_reset_sync.v
 @@ -1,14 +1,22 @@
 -// Reset synchronizer, asserted at once and released on the second clock edge
-+// Reset synchronizer. The registers that drive the pins are reset at once
-+// when rst_n falls. Every other register of the domain enters reset on the
-+// first clock edge after the fall, so that the SRAM pins that they drive
-+// change only on a clock edge. Both leave reset on the second edge after
-+// rst_n rises.
++// Reset synchronizer. The registers that drive the pins, and those whose
++// value crosses into the other clock domain, are reset at once when rst_n
++// falls. Every other register of the domain enters reset on the first clock
++// edge after the fall, so that the SRAM pins that they drive change only on
++// a clock edge. Both leave reset on the second edge after rst_n rises.
  module satipo_reset_sync (
      input  wire clk,
      input  wire rst_n,
@@ -132,7 +209,7 @@ diff -ruN a/rtl/satipo_reset_sync.v b/rtl/satipo_reset_sync.v
 +    reg clocked_stage1;
 +    reg clocked_stage2;
  
-+    // pin registers
++    // pin and crossing registers
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              stage1 <= 1'b0;
@@ -266,6 +343,48 @@ diff -ruN a/rtl/satipo_sram_512x64.v b/rtl/satipo_sram_512x64.v
          .A_WEN       (write),
          .A_REN       (read),
          .A_ADDR      (addr),
+diff -ruN a/rtl/satipo_tdm_rx.v b/rtl/satipo_tdm_rx.v
+--- a/rtl/satipo_tdm_rx.v
++++ b/rtl/satipo_tdm_rx.v
+@@ -7,6 +7,7 @@
+ module satipo_tdm_rx (
+     input  wire        bclk,
+     input  wire        rst_bclk_n,
++    input  wire        rst_pins_n,
+     input  wire        clk,
+     input  wire        rst_clk_n,
+     input  wire        tdm_fsync,
+@@ -54,9 +55,18 @@
+     always @(posedge bclk or negedge rst_bclk_n) begin
+         if (!rst_bclk_n) begin
+             halt_wait <= 1'b0;
+-            halted <= 1'b0;
+         end else begin
+             halt_wait <= stop;
++        end
++    end
++
++    // halted, ready_toggle and ready_half cross into clk. They take rst_n at
++    // once, as the core does, so that a tdm_bclk stopped across the reset
++    // leaves no old value for the core to take as an event.
++    always @(posedge bclk or negedge rst_pins_n) begin
++        if (!rst_pins_n) begin
++            halted <= 1'b0;
++        end else begin
+             halted <= halt_wait;
+         end
+     end
+@@ -131,8 +141,8 @@
+     assign ain_data = lane_words[32*lane+:32];
+ 
+     // Input-ready event
+-    always @(posedge bclk or negedge rst_bclk_n) begin
+-        if (!rst_bclk_n) begin
++    always @(posedge bclk or negedge rst_pins_n) begin
++        if (!rst_pins_n) begin
+             ready_toggle <= 1'b0;
+             ready_half <= 1'b0;
+         end else if (busy & ~stop & (lane == 3'd7) & (slot == 4'd15)) begin
 diff -ruN a/rtl/satipo_tdm_tx.v b/rtl/satipo_tdm_tx.v
 --- a/rtl/satipo_tdm_tx.v
 +++ b/rtl/satipo_tdm_tx.v
@@ -277,7 +396,37 @@ diff -ruN a/rtl/satipo_tdm_tx.v b/rtl/satipo_tdm_tx.v
      input  wire        clk,
      input  wire        rst_clk_n,
      input  wire [8:0]  frame_position,
-@@ -89,38 +90,67 @@
+@@ -42,7 +43,6 @@
+             primed <= 1'b0;
+             sending <= 1'b0;
+             half <= 1'b0;
+-            turn_toggle <= 1'b0;
+         end else begin
+             if (!frame_run) begin
+                 primed <= 1'b0;
+@@ -53,11 +53,20 @@
+             end
+             if (turn) begin
+                 half <= ~frame_half;
+-                turn_toggle <= ~turn_toggle;
+             end
+         end
+     end
+ 
++    // turn_toggle crosses into clk, so it takes rst_n at once like the
++    // receiver's toggle
++    always @(posedge bclk or negedge rst_pins_n) begin
++        if (!rst_pins_n) begin
++            turn_toggle <= 1'b0;
++        end else if (turn) begin
++            turn_toggle <= ~turn_toggle;
++        end
++    end
++
+     // Output buffer reads
+     // The address for lane n is loaded at position 21+n of the slot before,
+     // the macro reads at 22+n and the capture register loads at 23+n.
+@@ -89,38 +98,67 @@
      generate
          for (n = 0; n < 8; n = n + 1) begin : g_lane
              localparam EARLY = 7 - n;
@@ -295,14 +444,11 @@ diff -ruN a/rtl/satipo_tdm_tx.v b/rtl/satipo_tdm_tx.v
                      if (!rst_bclk_n) begin
 -                        shift <= 32'd0;
 +                        shift <= 31'd0;
-                     end else if (!frame_run) begin
--                        shift <= 32'd0;
++                    end else if (!frame_run) begin
 +                        shift <= 31'd0;
-                     end else if (load) begin
--                        shift <= word;
++                    end else if (load) begin
 +                        shift <= word[30:0];
-                     end else begin
--                        shift <= {shift[30:0], 1'b0};
++                    end else begin
 +                        shift <= {shift[29:0], 1'b0};
 +                    end
 +                end
@@ -310,11 +456,14 @@ diff -ruN a/rtl/satipo_tdm_tx.v b/rtl/satipo_tdm_tx.v
 +                always @(posedge bclk or negedge rst_pins_n) begin
 +                    if (!rst_pins_n) begin
 +                        lead <= 1'b0;
-+                    end else if (!frame_run) begin
+                     end else if (!frame_run) begin
+-                        shift <= 32'd0;
 +                        lead <= 1'b0;
-+                    end else if (load) begin
+                     end else if (load) begin
+-                        shift <= word;
 +                        lead <= word[31];
-+                    end else begin
+                     end else begin
+-                        shift <= {shift[30:0], 1'b0};
 +                        lead <= shift[30];
                      end
                  end

@@ -172,16 +172,23 @@ proc reset_reconnect {iterm net} {
     reset_connect $iterm $net
 }
 
-# Registers that drive the pins, by name without the escapes and with
-# the flop suffix left off: each lane's top bit drives its tdm_out pin
-set pin_registers {
-    u_reset_clk {u_core/u_spi/spi_miso_oe$ u_core/u_host/irq$}
-    u_reset_bclk {u_core/u_tx/g_lane[0].shift[38]$ u_core/u_tx/g_lane[1].shift[37]$
-                  u_core/u_tx/g_lane[2].shift[36]$ u_core/u_tx/g_lane[3].shift[35]$
-                  u_core/u_tx/g_lane[4].shift[34]$ u_core/u_tx/g_lane[5].shift[33]$
-                  u_core/u_tx/g_lane[6].shift[32]$ u_core/u_tx/g_lane[7].shift[31]$}
+# Registers on the early reset, by name without the escapes and with the
+# flop suffix left off: those that drive the pins (each lane's top bit drives
+# its tdm_out pin), and those whose value crosses into the other domain, so
+# that a domain whose clock is stopped keeps no event from before the reset.
+# Each group gets a mux of its own, nearest its synchronizer or, for the
+# crossing group of the TDM side, nearest its registers.
+set reset_groups {
+    {u_reset_clk rst_clk_pins_n synchronizer
+        {u_core/u_spi/spi_miso_oe$ u_core/u_host/irq$ u_core/u_mbist/halt_request$}}
+    {u_reset_bclk rst_bclk_pins_n synchronizer
+        {u_core/u_tx/g_lane[0].shift[38]$ u_core/u_tx/g_lane[1].shift[37]$
+         u_core/u_tx/g_lane[2].shift[36]$ u_core/u_tx/g_lane[3].shift[35]$
+         u_core/u_tx/g_lane[4].shift[34]$ u_core/u_tx/g_lane[5].shift[33]$
+         u_core/u_tx/g_lane[6].shift[32]$ u_core/u_tx/g_lane[7].shift[31]$}}
+    {u_reset_bclk rst_bclk_crossing_n registers
+        {u_core/u_rx/halted$ u_core/u_rx/ready_toggle$ u_core/u_rx/ready_half$ u_core/u_tx/turn_toggle$}}
 }
-set pins_nets {u_reset_clk rst_clk_pins_n u_reset_bclk rst_bclk_pins_n}
 
 set rst_pad [$block findInst u_pad_s_rst_n]
 set test_pad [$block findInst u_pad_n_test_mode]
@@ -191,7 +198,26 @@ if {$rst_pad eq "NULL" || $test_pad eq "NULL"} {
 set rst_root [[$rst_pad findITerm p2c] getNet]
 set test_root [[$test_pad findITerm p2c] getNet]
 
-dict for {sync registers} $pin_registers {
+# Registers of a group, one instance for each name
+proc reset_registers {patterns} {
+    global block
+    set found_all {}
+    foreach pattern $patterns {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string first $pattern [string map {\\ {}} [$inst getName]]] == 0} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} {
+            error "revb2: [llength $found] registers match $pattern, 1 expected"
+        }
+        lappend found_all [lindex $found 0]
+    }
+    return $found_all
+}
+
+foreach sync {u_reset_clk u_reset_bclk} {
     set stage1 [$block findInst "$sync/stage1\$_DFF_PN0_"]
     set stage2 [$block findInst "$sync/stage2\$_DFF_PN0_"]
     if {$stage1 eq "NULL" || $stage2 eq "NULL"} {
@@ -227,30 +253,39 @@ dict for {sync registers} $pin_registers {
     foreach iterm $logic_loads {
         reset_reconnect $iterm $second_out
     }
-
-    # Reset of the pin registers: test_mode ? rst_n : stage2
-    lassign [reset_spare sg13g2_mux2_1 $where] mux mux_gap
-    set pins_net [net_named [dict get $pins_nets $sync]]
-    reset_wire $mux [dict get $pins_nets $sync] [list S [reset_tap $test_root [centre_of $mux] 1] \
-        A1 [reset_tap $rst_root [centre_of $mux] 1] A0 $stage2_out X $pins_net]
-    set moved 0
-    foreach pattern $registers {
-        set found 0
-        foreach inst [$block getInsts] {
-            if {[string first $pattern [string map {\\ {}} [$inst getName]]] != 0} continue
-            reset_reconnect [$inst findITerm RESET_B] $pins_net
-            incr found
-        }
-        if {$found != 1} {
-            error "revb2: $found registers match $pattern, 1 expected"
-        }
-        incr moved
-    }
     puts [format "revb2: %s clocked chain on %s (%.0f um) and %s (%.0f um), clock %s, %d logic loads moved" \
         $sync [$first getName] [expr {$first_gap / double($micron)}] [$second getName] \
         [expr {$second_gap / double($micron)}] [$clock getName] [llength $logic_loads]]
-    puts [format "revb2: %s pin reset %s from %s (%.0f um), %d registers" \
-        $sync [$pins_net getName] [$mux getName] [expr {$mux_gap / double($micron)}] $moved]
+
+    # Early reset of each group: test_mode ? rst_n : stage2
+    foreach group $reset_groups {
+        lassign $group group_sync net_name near patterns
+        if {$group_sync ne $sync} continue
+        set registers [reset_registers $patterns]
+        if {[llength $registers] > $reset_fanout} {
+            error "revb2: [llength $registers] registers on $net_name, at most $reset_fanout"
+        }
+        set mux_where $where
+        if {$near eq "registers"} {
+            set x 0
+            set y 0
+            foreach inst $registers {
+                lassign [centre_of $inst] inst_x inst_y
+                set x [expr {$x + $inst_x}]
+                set y [expr {$y + $inst_y}]
+            }
+            set mux_where [list [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+        }
+        lassign [reset_spare sg13g2_mux2_1 $mux_where] mux mux_gap
+        set group_net [net_named $net_name]
+        reset_wire $mux $net_name [list S [reset_tap $test_root [centre_of $mux] 1] \
+            A1 [reset_tap $rst_root [centre_of $mux] 1] A0 $stage2_out X $group_net]
+        foreach inst $registers {
+            reset_reconnect [$inst findITerm RESET_B] $group_net
+        }
+        puts [format "revb2: %s early reset %s from %s (%.0f um from its place), %d registers" \
+            $sync $net_name [$mux getName] [expr {$mux_gap / double($micron)}] [llength $registers]]
+    }
 }
 
 # SRAM enables
