@@ -135,20 +135,41 @@ diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
      input  wire        mbist_select,
      input  wire        mbist_start,
      output wire        mbist_done,
-@@ -132,13 +133,25 @@
+@@ -132,13 +133,46 @@
          end
      end
  
 +    // Halt request
 +    // It crosses into tdm_bclk, so it takes rst_n at once. A TDM side whose
 +    // clock is stopped across the reset then finds no request from before it.
++    // The case keeps the form of the state machine's own, so that synthesis
++    // gives the same next state as before for every code of the state.
 +    always @(posedge clk or negedge rst_pins_n) begin
 +        if (!rst_pins_n) begin
 +            halt_request <= 1'b0;
-+        end else if ((state == OFF) & select_sync) begin
-+            halt_request <= 1'b1;
-+        end else if (((state == HALT) & ~select_sync) | ((state == UNSWITCH) & (&port_a_on_bclk))) begin
-+            halt_request <= 1'b0;
++        end else begin
++            case (state)
++                OFF: begin
++                    if (select_sync) begin
++                        halt_request <= 1'b1;
++                    end
++                end
++
++                HALT: begin
++                    if (!select_sync) begin
++                        halt_request <= 1'b0;
++                    end
++                end
++
++                UNSWITCH: begin
++                    if (&port_a_on_bclk) begin
++                        halt_request <= 1'b0;
++                    end
++                end
++
++                default: begin
++                end
++            endcase
 +        end
 +    end
 +
@@ -162,7 +183,7 @@ diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
              clock_select <= 1'b0;
              enable <= 1'b0;
              done <= 1'b0;
-@@ -156,14 +169,12 @@
+@@ -156,14 +190,12 @@
                  OFF: begin
                      if (select_sync) begin
                          active <= 1'b1;
@@ -177,7 +198,7 @@ diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
                          state <= RELEASE;
                      end else if (tdm_halt_ack & ~core_busy) begin
                          clock_select <= 1'b1;
-@@ -241,7 +252,6 @@
+@@ -241,7 +273,6 @@
  
                  UNSWITCH: begin
                      if (&port_a_on_bclk) begin
