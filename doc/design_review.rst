@@ -486,3 +486,18 @@ B2 (metal-only) that mends it. The last rows were found while B2 was built.
        reaches an SRAM input without a register, and times each
        synchronizer's paths to the SRAM inputs in ``func``.
      - ``make revb2-reset-timing``; ``make revb2-reset-timing-case``
+   * - With ``tdm_bclk`` stopped across ``rst_n``, the clocked chain reset
+       the TDM side only when the clock came back, long after the core. A
+       ``ready_toggle`` left at 1 after an odd number of frames changed
+       again with that late reset, and the core took it for an input-ready
+       event: ``STATUS`` read 0x104 and ``FRAMES`` 1 with no frame received,
+       and ``DONE`` and ``irq_n`` followed. ``turn_toggle`` (a false turn)
+       and ``halted`` crossed the same way, as would ``halt_request`` with
+       ``clk`` stopped.
+     - high
+     - The five registers that cross between ``clk`` and ``tdm_bclk``
+       (``ready_toggle``, ``ready_half``, ``halted``, ``turn_toggle``,
+       ``halt_request``) keep the old chain and take the fall at once.
+       ``halt_request`` joins the mux of the core's pin registers, and the
+       four TDM registers get a spare mux of their own.
+     - ``test=bclk_stopped``

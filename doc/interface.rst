@@ -590,11 +590,20 @@ edge, so these pins are quiet within about one core period of the pin, plus
 the output pad, whether or not the clocks run. On parts before B2 every
 register takes the fall so.
 
-On B2 every other register enters reset at the first edge of its own
-domain's clock after ``rst_n`` falls. The first stage of each synchronizer
-keeps a reset that came while its clock was stopped, so a domain whose clock
-starts late is reset at that clock's first edge, for one cycle if ``rst_n``
-has risen by then (B2).
+On B2 the registers that carry an event or a handshake from one domain to
+the other take the fall at once as well. These are the input-ready and
+transmitter-turn toggles and the MBIST halt acknowledge of the TDM side, and
+the MBIST halt request of the core. Every other register enters reset at the
+first edge of its own domain's clock after ``rst_n`` falls. The first stage
+of each synchronizer keeps a reset that came while its clock was stopped, so
+a domain whose clock starts late is reset at that clock's first edge, for
+one cycle if ``rst_n`` has risen by then (B2).
+
+A TDM side whose ``tdm_bclk`` is stopped across ``rst_n`` therefore keeps
+its frame position and the words it was shifting until the first edge after
+the clock returns, while ``tdm_out`` sends 0 and the core sees no event from
+before the reset. The first frame sync counted then follows the rule below,
+and no program starts before the input-ready event of frame 0 (B2).
 
 The memories keep their contents through ``rst_n``. On B2 the memories take
 the fall at a clock edge of their port: the access at that edge happens

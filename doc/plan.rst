@@ -513,9 +513,11 @@ over the next run's partial flags   ``start`` high for two cycles and no request
 ``rst_n`` reaches the SRAM pins     a second, clocked chain in each reset          ``satipo_reset_sync``,
 between clock edges                 synchronizer resets the domain; the old chain  ``satipo_chip``,
                                     keeps resetting the registers behind the pins  ``satipo_core``,
-                                    at once; the enable of every core SRAM port    ``satipo_spi_slave``,
-                                    is held off by the domain's reset              ``satipo_host_regs``,
-                                                                                   ``satipo_tdm_tx``, the
+                                    and those that cross between the domains at    ``satipo_spi_slave``,
+                                    once; the enable of every core SRAM port is    ``satipo_host_regs``,
+                                    held off by the domain's reset                 ``satipo_tdm_rx``,
+                                                                                   ``satipo_tdm_tx``,
+                                                                                   ``satipo_mbist``, the
                                                                                    three SRAM wrappers
 ==================================  =============================================  ===========================
 
@@ -536,8 +538,23 @@ A reset that comes while the clock is stopped is kept by
 ``clocked_stage1`` and reaches the domain at the clock's first edge. The
 registers behind the pins (``spi_miso_oe``, ``irq`` and the top bit of each
 TDM output lane) keep the old chain through a spare mux, so that the pins
-are quiet at once, with or without clocks, as on the earlier parts. None of
-them reaches an SRAM pin.
+are quiet at once, with or without clocks, as on the earlier parts.
+
+The registers whose value crosses between ``clk`` and ``tdm_bclk`` keep the
+old chain too: ``ready_toggle``, ``ready_half`` and ``halted`` of the
+receiver, ``turn_toggle`` of the transmitter and ``halt_request`` of MBIST.
+With the clocked chain alone, a domain whose clock is stopped across
+``rst_n`` enters reset only when its clock returns, long after the other
+side. A toggle left at 1 then reads as an event once as the other side
+leaves reset, and again when its own late reset clears it. With
+``tdm_bclk`` stopped after an odd number of frames, the core took the
+second change of ``ready_toggle`` for an input-ready event and ran a
+program on no input frame. Cleared at once, each of these registers holds
+0 from the fall on, and the side that is reset late only samples it after
+its own reset. None of them reaches an SRAM pin. The port A clock muxes are
+left on the clocked chains. Each side of a mux resets its enable and its
+report together, and the side on ``clk`` can open its gate only when MBIST
+selects it, which needs the acknowledge from a TDM side that has left reset.
 
 A clocked reset alone is not enough on ``clk``. The reset tree is slow (its
 leaves are reached about 3.5 ns after the clock edge at the slow corner),
@@ -580,10 +597,12 @@ with it every register's reset pin would get a new net. Its copy for B2
 flop type changed with its reset ("``$_DFF_PN0_``" to "``$_DFF_P_``") by
 its name, and turns a tie of the patch into the nearest tie of the start
 that has room, since no spare gives a constant. ``eco/revb2/reset_edit.tcl``
-then wires the reset change inside B1's wiring script: two spare flops and a
-spare mux beside each synchronizer, the synchronizer's logic loads moved to
-the clocked chain, the ten pin registers moved to the new mux, and a spare
-mux at each of the eleven core SRAM enables. The
+then wires the reset change inside B1's wiring script: two spare flops
+beside each synchronizer, the synchronizer's logic loads moved to the
+clocked chain, the ten pin registers and the five crossing registers moved
+to three spare muxes (one for the core's, one beside ``u_reset_bclk`` for
+the TDM pins and one beside the TDM crossing registers), and a spare mux at
+each of the eleven core SRAM enables. The
 clocked stages take the nearest ungated leaf of their own clock with room.
 ``signoff``'s ``equiv`` then proves the final netlist against the synthesis
 of all B2 sources, in which Yosys merges ``clocked_stage1`` with ``stage1``.
