@@ -255,8 +255,9 @@ pin           frequency      period timed           notes
                                                     every scanned register in test mode
 ``tdm_bclk``  24.576 MHz     40.690 ns              512 cycles per frame (20.83 us). Must run for
                                                     the TDM side to leave reset (on B2 also for
-                                                    its registers behind the pins to enter it)
-                                                    and for memory BIST to be entered and left
+                                                    its registers other than those behind the
+                                                    pins and the crossings to enter it) and for
+                                                    memory BIST to be entered and left
 ``tck``       up to 10 MHz   100 ns                 TAP, boundary register and the BIST data
                                                     register
 ``spi_sclk``  up to 10 MHz   sampled by ``clk``     not a clock inside the chip. High and low must
@@ -331,9 +332,11 @@ step  action                                                                    
       ``trst_n`` low                                                              the scan chains
 2     Run ``clk`` and ``tdm_bclk``                                                each domain leaves reset two edges of
                                                                                   its own clock after ``rst_n`` rises. On
-                                                                                  B2 the registers behind the pins also
-                                                                                  enter reset only at their clock's
-                                                                                  first edge
+                                                                                  B2 the other registers enter reset only
+                                                                                  at their clock's first edge, while those
+                                                                                  behind the pins and those that carry
+                                                                                  events between the domains take it at
+                                                                                  once
 3     Hold ``rst_n`` low for at least 200 ns and ``trst_n`` low for at least      minimum lengths of the interface
       100 ns                                                                      specification, Resets
 4     Release ``trst_n`` with ``tms`` high                                        the TAP and boundary registers take
