@@ -507,8 +507,8 @@ a frame sync already high when the  ``fsync_last`` loses its reset, so it always
 TDM side leaves reset counts as a   holds the sync of the edge before
 frame start
 a 0 to 1 change of the MBIST        the request is kept until ``READY`` takes it   ``satipo_mbist``
-``start`` during a run is lost, and and starts a whole run after the one under
-one in the drain sets ``done``      way, and the drain sets ``done`` only with
+``start`` during a run is lost,     and starts a whole run after the one under
+and one in the drain sets ``done``  way, and the drain sets ``done`` only with
 over the next run's partial flags   ``start`` high for two cycles and no request
 ``rst_n`` reaches the SRAM pins     a second, clocked chain in each reset          ``satipo_reset_sync``,
 between clock edges                 synchronizer resets the domain; the old chain  ``satipo_chip``,

@@ -6,7 +6,9 @@ plan, Stepping B2). Everything here ran in one working tree on 27
 December: ``make eco-revb1`` rebuilt 1.0.1, revision B, B0 and B1 from
 synthesis with the released scripts (``NUM_CORES=4``, ``ROUTE_THREADS=8``),
 and ``make eco-revb2`` then ran on B1's database several times, as below.
-The B1 files of the release 1.2 run are no longer on this machine, so this
+A later session on the same build folder moved the registers that cross
+between the clock domains to the early reset (section Crossing registers)
+and laid B2 out once more. The B1 files of the release 1.2 run are no longer on this machine, so this
 B1 was not compared with them byte for byte; its sign-off run in the same
 tree gave the release's verdict (SIGNOFF OPEN on the routing tool row
 alone).
@@ -89,8 +91,8 @@ head of their buffer chains (10 inputs). Our extraction of that layout gave
 +0.916 ns worst setup in ``func`` at the slow corner, and +1.921 ns at
 ``u_state``'s ``A_MEN``.
 
-Sign-off of B2
---------------
+Sign-off of the first B2 layout
+-------------------------------
 
 ``make signoff-revb2 THREADS=8`` on that layout. Its ``signoff run``
 passed every check but two: ``routing`` ``top_layer``, the tool row of
@@ -150,42 +152,135 @@ heavier load, BSDL version 4 against the netlist, walking-ones EXTEST, the
 four-state check, MBIST through JTAG clean and with a faulty ``u_aout``,
 the spare map with its cases).
 
+Crossing registers
+------------------
+
+With ``tdm_bclk`` stopped across ``rst_n``, the first B2 layout reset the
+TDM side only at the clock's first edge after it came back, long after
+the core. The bench test ``bclk_stopped`` (four trials with a running
+program, the clock stopped in the middle of a frame) failed on that RTL
+in the trial with seven input frames since the TDM side left reset::
+
+    [300669.6 ns] MISMATCH STATUS 37 tdm_bclk edges after the restart, trial 0, 7 input frames since the TDM side left reset: expected 0x0, got 0x4
+    [300669.6 ns] MISMATCH FRAMES 37 tdm_bclk edges after the restart, ...: expected 0x0, got 0x1
+    [317738.0 ns] MISMATCH irq_n high from the release to the input-ready event of frame 0, ... (fell 17913 ns after the restart)
+    BENCH FAIL 13 errors, first: STATUS 37 tdm_bclk edges after the restart, ...
+
+``ready_toggle`` had kept its 1 through the reset. The core saw a change
+once as it left reset, with ``CTRL.RUN`` still clear, and again when the
+TDM side's late reset cleared the toggle, and started a program on no
+input frame. Trials with an even count passed. ``turn_toggle``,
+``halted`` and, with ``clk`` stopped, ``halt_request`` cross the same way.
+The five registers now take the fall at once (plan, Stepping B2). In the
+wiring script ``halt_request`` joins the mux of the core's pin registers,
+and the four TDM registers get a spare mux of their own beside them::
+
+    revb2: u_reset_clk early reset rst_clk_pins_n from spare_36_mux2 (63 um from its place), 3 registers
+    revb2: u_reset_bclk early reset rst_bclk_pins_n from spare_35_mux2 (173 um from its place), 8 registers
+    revb2: u_reset_bclk early reset rst_bclk_crossing_n from spare_34_mux2 (63 um from its place), 4 registers
+
+``make eco-revb2`` took 23 minutes with ``NUM_CORES=8``, GDS included, and
+routed 130 nets again. A ``signoff run --only`` of every check but the
+bench's on that layout passed all of them except ``equiv``::
+
+    fail registers: 1 of 3723 registers' next states differ from the synthesised netlist: u_core.u_mbist.halt_request
+
+The layout keeps B1's next-state logic for ``halt_request``, since the
+logic synthesis that the patch script reads leaves the reset change out.
+The full synthesis read the first form of the split, a priority chain of
+state compares. Yosys recodes MBIST's state machine, and for codes that it
+never reaches the chain gave another next state than the machine's case.
+A Yosys equivalence of the MBIST module between the two syntheses showed
+the same point unproven (``\halt_request$_DFFE_PN0P_.D``). With the
+split written as a case with the state machine's items, the same
+equivalence proved all 558 points, and no cell or wire of the layout
+changed, so the layout was kept.
+
+Sign-off of B2
+--------------
+
+``make revb2-synth`` with the case form, then ``make signoff-revb2
+THREADS=8 SIGNOFF_FLAGS=--record`` on that layout, with the sources and
+patches of commit ``fb091b0``. The sign-off run passed 29 checks,
+``equiv`` among them (3,723 of 3,723 registers' next states, 3,687 clocks
+and resets, 2,660 macro inputs), with ``routing`` open on its tool row::
+
+    PASS  bench        15 of 15 items passed, 368 s
+    PASS  mutants      2 of 2 items passed, 1334 s
+    PASS  equiv        6 of 6 items passed, 996 s
+    PASS  drc          3 of 3 items passed, 1584 s
+    PASS  lvs          26 of 26 items passed, 1171 s
+    SIGNOFF OPEN satipo_revb2 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+The ten bench runs took 44 s in all (``bclk_stopped`` among them). The
+mutants check caught 27 of 30 and 18 of 20. Its five survivors are the
+ones that the bench's README lists as seen at no pin (the ``u_tap0``
+capture and two boundary cells never reset, ``entry1_valid`` in
+``older_gone``, ``start`` for ``data_bank``). The worst setup path is
+MBIST's data into a coefficient memory, as on the first layout::
+
+    setup/func/slow_1p08V_125C: 0.67007 ns (at least 0), u_core/u_mbist/op_data$_DFFE_PN0P_/Q to u_core/u_coef1/u_macro/A_BIST_DIN[27]
+
+Every own check of the target passed (scan chains, spread and its case,
+shift simulation, IDCODE version 4, the netlist checks, chip, signal
+layers, TM2.bR, clock tree in every mode and corner with its case, TDM
+output valid, IR, the spare map with its cases). Our reset timing check
+passed at every corner in ``func`` and its case failed B1 on ``rst_n``::
+
+    PASS spare_36_flop_1/CLK port u_core/u_state/u_macro/A held off, enable setup slack 3.385 ns (other inputs -1.942 ns)
+    reset-timing func slow_1p08V_125C: all passed
+    revb2-reset-timing-case: the check failed on B1's rst_n paths, as it must
+
+``make revb2-sram-check`` passed its three runs, and its case failed B1's
+RTL as it must. ``make base-layers-revb2`` found the 21 layers below
+Metal1 the same as B1's. ``make drc-revb2`` (the kit's deck with its
+extra rules, 3 threads) passed in 38 minutes, not counting 781 markers
+inside the black boxes where a bond pad meets its I/O cell, as on B1.
+``make views-revb2`` wrote every hand-off view from commit ``e687a97`` and
+read each back, the spare map included (1,324 free spares).
+
+The routing tool row was tried again with ``signoff run --only routing``
+on all five levels (signoff 1.6d), and each still counts the 32 bond pads
+as nets above Metal5. The early check of B2 on its earlier synthesized
+netlist still reports the two capture-mode exceptions as matching no path.
+
 Before and after
 ----------------
 
-Before is this build's B1 and after is B2, written by
-``runs/stepping_table.py`` from the two sign-off runs and the own checks.
-B1's sign-off run in this build gave the release 1.2 figures for setup,
-hold, skew, insertion, TDM output and IR, and passed ``record`` against
-``runs/signoff.csv``.
+Before is this build's B1 and after is B2's layout with the crossing
+registers, written by ``runs/stepping_table.py`` from the two sign-off
+runs and the own checks. B1's sign-off run in this build gave the release
+1.2 figures for setup, hold, skew, insertion, TDM output and IR, and
+passed ``record`` against ``runs/signoff.csv``. The first B2 layout's
+figures are in the runs table row ``revb2-worktree``.
 
 ========================================  =======================================================  =======================================================
 figure                                    B1                                                       B2
 ========================================  =======================================================  =======================================================
 verdict                                   OPEN, 30 passed, open: routing                           OPEN, 29 passed, open: routing
 cells added, removed, resized, moved      0, 0, 0, 0                                               0, 0, 0, 0
-nets rerouted                             127                                                      166
+nets rerouted                             127                                                      178
 ``frozen`` items kept                     ports, pins, pin_order, outline, placement, base_layers  ports, pins, pin_order, outline, placement, base_layers
 equivalence, registers                    3,687 of 3,687                                           3,723 of 3,723
-setup WNS ``func``, slow / typ / fast     +0.487 / +2.397 / +3.003 ns                              +0.665 / +2.434 / +3.023 ns
-setup WNS ``shift``, slow / typ / fast    +1.758 / +4.584 / +6.089 ns                              +1.750 / +4.579 / +6.090 ns
-setup WNS ``capture``, slow / typ / fast  +0.487 / +2.397 / +3.003 ns                              +0.665 / +2.434 / +3.023 ns
-setup WNS ``bist``, slow / typ / fast     +0.487 / +2.397 / +3.003 ns                              +0.665 / +2.434 / +3.023 ns
-setup WNS ``extest``, slow / typ / fast   +0.487 / +2.397 / +3.003 ns                              +0.665 / +2.434 / +3.023 ns
-hold WNS ``func``, slow / typ / fast      +0.260 / +0.170 / +0.084 ns                              +0.256 / +0.170 / +0.082 ns
-hold WNS ``shift``, slow / typ / fast     +0.260 / +0.170 / +0.084 ns                              +0.256 / +0.170 / +0.082 ns
-hold WNS ``capture``, slow / typ / fast   +0.260 / +0.170 / +0.084 ns                              +0.256 / +0.170 / +0.082 ns
-hold WNS ``bist``, slow / typ / fast      +0.260 / +0.170 / +0.084 ns                              +0.256 / +0.170 / +0.082 ns
-hold WNS ``extest``, slow / typ / fast    +0.260 / +0.170 / +0.084 ns                              +0.256 / +0.170 / +0.082 ns
-own clock skew slow / typ / fast          0.487 / 0.320 / 0.236 ns                                 0.504 / 0.331 / 0.242 ns
-own clock insertion, slow                 2.850 ns                                                 2.867 ns
+setup WNS ``func``, slow / typ / fast     +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
+setup WNS ``shift``, slow / typ / fast    +1.758 / +4.584 / +6.089 ns                              +1.748 / +4.579 / +6.090 ns
+setup WNS ``capture``, slow / typ / fast  +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
+setup WNS ``bist``, slow / typ / fast     +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
+setup WNS ``extest``, slow / typ / fast   +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
+hold WNS ``func``, slow / typ / fast      +0.260 / +0.170 / +0.084 ns                              +0.258 / +0.171 / +0.086 ns
+hold WNS ``shift``, slow / typ / fast     +0.260 / +0.170 / +0.084 ns                              +0.258 / +0.171 / +0.086 ns
+hold WNS ``capture``, slow / typ / fast   +0.260 / +0.170 / +0.084 ns                              +0.258 / +0.171 / +0.086 ns
+hold WNS ``bist``, slow / typ / fast      +0.260 / +0.170 / +0.084 ns                              +0.258 / +0.171 / +0.086 ns
+hold WNS ``extest``, slow / typ / fast    +0.260 / +0.170 / +0.084 ns                              +0.258 / +0.171 / +0.086 ns
+own clock skew slow / typ / fast          0.487 / 0.320 / 0.236 ns                                 0.502 / 0.330 / 0.241 ns
+own clock insertion, slow                 2.850 ns                                                 2.866 ns
 scan chains, spread                       439 to 445, 1.35%                                        439 to 445, 1.35%
 utilization                               53.02%                                                   53.02%
-spares in use                             48 of 1,408                                              81 of 1,408
+spares in use                             48 of 1,408                                              84 of 1,408
 DRC check, LVS check                      pass, pass                                               pass, pass
 LVS top                                   compared 169764 instances, 39635 nets and 36 ports       compared 169764 instances, 39635 nets and 36 ports
 IR drop (signoff) / own VDD, VSS          1.755 / 1.81, 2.19 mV                                    1.773 / 1.83, 2.22 mV
-TDM output valid, slow                    9.463 ns                                                 9.463 ns
+TDM output valid, slow                    9.463 ns                                                 9.092 ns
 open items                                routing top_layer                                        routing top_layer
 ========================================  =======================================================  =======================================================
 
@@ -193,8 +288,10 @@ Runs table rows: ``revb1-b2-session``, ``revb2-reset-first-form-bsdl`` (the
 BSDL check's failure, no layout), ``revb2-reset-timing-clocked-chain-only``
 (the reset timing check's worst port on B1's layout, estimated wiring),
 ``revb2-mbist-early-end-trial`` (the trial's estimated wiring),
-``revb2-first-signoff`` (stopped after ``slack``, hold not read) and
-``revb2-worktree``.
+``revb2-first-signoff`` (stopped after ``slack``, hold not read),
+``revb2-worktree`` (the first layout), ``revb2-bclk-stopped-bench`` (the
+bench test on that RTL), ``revb2-crossing-first-equiv`` (the layout with
+the crossing registers, judged with the first split), ``revb2-crossing``
+and ``revb2-extra-drc``.
 
-Not run: ``make views-revb2``, the kit's extra DRC rules on B2's stream,
-and a clean-clone ``make signoff`` over the five levels.
+Not run: a clean-clone ``make signoff`` over the five levels.

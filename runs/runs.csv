@@ -38,3 +38,7 @@ revb2-worktree,signoff,0.665,0.000,0.082,0,0,1856210
 early-eco-ci-trial,early,,,,,,
 revb2-reset-first-form-bsdl,bench,,,,,,
 revb2-reset-timing-clocked-chain-only,eco,-2.748,,,,,1856210
+revb2-bclk-stopped-bench,bench,,,,,,
+revb2-crossing-first-equiv,signoff,0.670,0.000,0.086,0,0,1856210
+revb2-crossing,signoff,0.670,0.000,0.086,0,0,1856210
+revb2-extra-drc,drc,,,,,0,1856210
