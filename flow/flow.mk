@@ -49,8 +49,10 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 
+# One job, since under a parallel make the flow's clean_synth runs beside
+# synth and can delete its results as they are written.
 $(SYNTH_ODB): $(SUMS)/synth.sum
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) clean_synth synth
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) clean_synth synth
 
 $(FLOW_DIR)/floorplan.odb: $(SUMS)/floorplan.sum | $(SYNTH_ODB)
 	$(OPENROAD_STAGE) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0

@@ -26,8 +26,10 @@ REVB_BASE_NETLIST ?= build/flow/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .PHONY: revb-synth revb-netlist-diff
 
+# One job, since under a parallel make the flow's clean_synth runs beside
+# synth and can delete its results as they are written.
 revb-synth: revb-sources
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb \
 	    WORK_HOME=$(abspath $(REVB_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB_SRC))/rtl/*.v))" \
 	    clean_synth synth
 	test -s $(REVB_NETLIST)

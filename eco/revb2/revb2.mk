@@ -24,8 +24,10 @@ REVB2_NETLIST := $(REVB2_FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/revb2
 
 .PHONY: revb2-synth
 
+# One job, since under a parallel make the flow's clean_synth runs beside
+# synth and can delete its results as they are written.
 revb2-synth: revb2-sources
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb2 \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb2 \
 	    WORK_HOME=$(abspath $(REVB2_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB2_SRC))/rtl/*.v))" \
 	    clean_synth synth
 	test -s $(REVB2_NETLIST)
@@ -50,7 +52,7 @@ revb2-logic-sources:
 	done
 
 revb2-logic-synth: revb2-logic-sources
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb2_logic \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb2_logic \
 	    WORK_HOME=$(abspath $(REVB2_LOGIC_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB2_LOGIC_SRC))/rtl/*.v))" \
 	    clean_synth synth
 	test -s $(REVB2_LOGIC_NETLIST)
