@@ -28,3 +28,16 @@ Each check was seen to fail once on a bad netlist passed through
 B2, and a renamed ``u_tap/extest_selected`` flop failed ``sdc`` in all five
 modes on B0 and B1. The early checks cost about two to three minutes a
 level at the end of each ECO level's CI part, off its longest path.
+
+``make ci`` on a clean clone of ``ff49447`` failed 2.4 s into the
+synthesis of revision B for its early check::
+
+    json.decoder.JSONDecodeError: Expecting ',' delimiter: line 105415 column 386 (char 3976554)
+    make[5]: *** [/opt/orfs/flow/Makefile:268: do-yosys] Error 1
+
+The same target passed alone in 20 s. Each synthesis recipe gives the
+flow the two goals ``clean_synth synth``, and under the jobserver of
+``make ci -j 5`` they ran side by side, so ``clean_synth`` could delete
+``mem.json`` and the ``1_*`` results while Yosys wrote them. The five
+recipes now run the flow with ``-j1``, and ``make ci`` on a clean clone of
+``a578b84`` passed in 14.3 minutes.
