@@ -292,6 +292,23 @@ BSDL check's failure, no layout), ``revb2-reset-timing-clocked-chain-only``
 ``revb2-worktree`` (the first layout), ``revb2-bclk-stopped-bench`` (the
 bench test on that RTL), ``revb2-crossing-first-equiv`` (the layout with
 the crossing registers, judged with the first split), ``revb2-crossing``
-and ``revb2-extra-drc``.
+``revb2-extra-drc`` and ``revb2-clean-clone``.
 
-Not run: a clean-clone ``make signoff`` over the five levels.
+Clean-clone rebuild
+-------------------
+
+On a clean clone of ``2741ace`` with an empty ``build/``, ``make eco-revb1
+NUM_CORES=4 ROUTE_THREADS=8`` took 60 minutes, ``make eco-revb2
+NUM_CORES=8`` 23 and ``make signoff-revb2 THREADS=8`` 40. B1's and B2's
+``final.odb`` have the sha256 that the working tree's sign-off read
+(``8fbedba7`` and ``b5bdce1f``), B2's synthesis differs only in the
+clone's path in its source attributes, and ``strmcmp`` finds B2's stream
+the same, while 2,454 bytes of structure dates differ. It found the B1 and
+B2 streams different, as it must. The run ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN satipo_revb2 (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, faults
+    make signoff-revb2: every check passed
+
+``lock`` had no lock to compare beside that clone. Not run: a clean-clone
+``make signoff`` over the five levels.
