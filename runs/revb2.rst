@@ -291,7 +291,7 @@ BSDL check's failure, no layout), ``revb2-reset-timing-clocked-chain-only``
 ``revb2-first-signoff`` (stopped after ``slack``, hold not read),
 ``revb2-worktree`` (the first layout), ``revb2-bclk-stopped-bench`` (the
 bench test on that RTL), ``revb2-crossing-first-equiv`` (the layout with
-the crossing registers, judged with the first split), ``revb2-crossing``
+the crossing registers, judged with the first split), ``revb2-crossing``,
 ``revb2-extra-drc`` and ``revb2-clean-clone``.
 
 Clean-clone rebuild
