@@ -242,7 +242,11 @@ read each back, the spare map included (1,324 free spares).
 The routing tool row was tried again with ``signoff run --only routing``
 on all five levels (signoff 1.6d), and each still counts the 32 bond pads
 as nets above Metal5. The early check of B2 on its earlier synthesized
-netlist still reports the two capture-mode exceptions as matching no path.
+netlist still reports the two capture-mode exceptions as matching no path,
+and so do the early checks of revision B, B0, B1 and B2 in ``make ci`` on
+``a578b84`` (``2 of 44 exceptions match no path``). Each of the nine rows
+of ``signoff/pending`` failed in these runs (runs table row
+``tool-rows-retry-1.6d``).
 
 Before and after
 ----------------
