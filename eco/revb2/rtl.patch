@@ -1,7 +1,38 @@
+diff -ruN a/rtl/satipo_clock_mux.v b/rtl/satipo_clock_mux.v
+--- a/rtl/satipo_clock_mux.v
++++ b/rtl/satipo_clock_mux.v
+@@ -36,16 +36,21 @@
+ 
+     always @(posedge clk1 or negedge rst1_n) begin
+         if (!rst1_n) begin
+-            enable1  <= 1'b0;
+-            active1  <= 1'b0;
+-            request0 <= 1'b0;
++            enable1 <= 1'b0;
++            active1 <= 1'b0;
+         end else begin
+-            enable1  <= select & ~active0_sync;
+-            active1  <= enable1;
+-            request0 <= ~select & ~active1;
++            enable1 <= select & ~active0_sync;
++            active1 <= enable1;
+         end
+     end
+ 
++    // request0 has no reset, so a reset that reaches this side only when
++    // clk1 starts again cannot drop the request that clk0's side runs on.
++    // In reset, select and active1 are low, and it rises at the next edge.
++    always @(posedge clk1) begin
++        request0 <= ~select & ~active1;
++    end
++
+     satipo_clock_gate u_gate1 (
+         .CLK     (clk1),
+         .GATE    (enable1),
 diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
 --- a/rtl/satipo_mbist.v
 +++ b/rtl/satipo_mbist.v
-@@ -126,7 +126,7 @@
+@@ -127,7 +127,7 @@
                  run_request <= 1'b0;
              end else if (start_sync & ~start_previous) begin
                  run_request <= 1'b1;
@@ -10,7 +41,7 @@ diff -ruN a/rtl/satipo_mbist.v b/rtl/satipo_mbist.v
                  run_request <= 1'b0;
              end
          end
-@@ -220,8 +220,10 @@
+@@ -252,8 +252,10 @@
                  DRAIN: begin
                      if (wait_count != 3'd0) begin
                          wait_count <= wait_count - 3'd1;
@@ -37,7 +68,7 @@ diff -ruN a/rtl/satipo_tap.v b/rtl/satipo_tap.v
 diff -ruN a/rtl/satipo_tdm_rx.v b/rtl/satipo_tdm_rx.v
 --- a/rtl/satipo_tdm_rx.v
 +++ b/rtl/satipo_tdm_rx.v
-@@ -65,14 +65,18 @@
+@@ -75,14 +75,18 @@
      assign start = tdm_fsync & ~fsync_last;
      assign frame_run = framed & ~stop;
  
