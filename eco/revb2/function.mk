@@ -82,3 +82,13 @@ revb2-sram-check-case:
 	grep -q 'MBIST done read [0-9]* core cycles after start changed from 0 to 1, before a whole March C- run' $$log \
 	    || { echo "$@: the MBIST restarts failed for another reason"; exit 1; }
 	@echo "$@: B1's RTL failed the pin timing check and the MBIST restarts, as it must"
+
+# The port A clock mux alone, on the copy's RTL, under random clock phases,
+# stops and resets. The released mux, whose request takes the core's reset,
+# must lose a tdm_bclk edge, and a copy with a hazard on purpose must glitch.
+.PHONY: revb2-clock-mux
+REVB2_CLOCK_MUX_OUT := $(REVB2_DIR)/checks/clock-mux
+
+revb2-clock-mux:
+	@test -s $(REVB2_SRC)/rtl/satipo_clock_mux.v || { echo "$@: missing $(REVB2_SRC) (make revb2-sources writes it)"; exit 1; }
+	scripts/run_clock_mux.sh $(REVB2_SRC)/rtl $(REVB2_SRC)/tb/satipo_tb_cells.v rtl/satipo_clock_mux.v $(REVB2_CLOCK_MUX_OUT) 1 2 3
