@@ -593,17 +593,33 @@ register takes the fall so.
 On B2 the registers that carry an event or a handshake from one domain to
 the other take the fall at once as well. These are the input-ready and
 transmitter-turn toggles and the MBIST halt acknowledge of the TDM side, and
-the MBIST halt request of the core. Every other register enters reset at the
-first edge of its own domain's clock after ``rst_n`` falls. The first stage
-of each synchronizer keeps a reset that came while its clock was stopped, so
-a domain whose clock starts late is reset at that clock's first edge, for
-one cycle if ``rst_n`` has risen by then (B2).
+the MBIST halt request of the core. The port A clock mux of each TDM buffer
+takes port A from one clock to the other on a request from the core and a
+report from the TDM side. On B2 the request has no reset. In reset the
+mux's select and its report of ``clk`` are low, so the request is set at the
+next ``clk`` edge and stays set until the core has left reset and MBIST
+selects ``clk``. Every other register, the reports of the muxes included,
+enters reset at the first edge of its own domain's clock after ``rst_n``
+falls. The first stage of each synchronizer keeps a reset that came while
+its clock was stopped, so a domain whose clock starts late is reset at that
+clock's first edge, for one cycle if ``rst_n`` has risen by then (B2).
 
 A TDM side whose ``tdm_bclk`` is stopped across ``rst_n`` therefore keeps
 its frame position and the words it was shifting until the first edge after
 the clock returns, while ``tdm_out`` sends 0 and the core sees no event from
 before the reset. The first frame sync counted then follows the rule below,
 and no program starts before the input-ready event of frame 0 (B2).
+
+A core whose ``clk`` is stopped across ``rst_n`` enters reset only when
+``clk`` returns. The TDM side leaves reset on its own clock and meanwhile
+writes every input frame whole and sends output half ``k mod 2`` in frame
+``k`` as the memories kept it. The late reset of the core leaves port A on
+``tdm_bclk``, so the first program after the restart reads its input frame
+whole (B2). The mux can leave ``clk`` only at ``clk`` edges. If ``clk``
+stops while memory BIST holds port A, the TDM side's port A accesses after
+a reset are lost until ``clk`` runs again. At power-up the request is
+unknown until the second ``clk`` edge, so a TDM side that runs before then
+may lose its port A accesses.
 
 The memories keep their contents through ``rst_n``. On B2 the memories take
 the fall at a clock edge of their port: the access at that edge happens

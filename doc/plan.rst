@@ -551,10 +551,24 @@ leaves reset, and again when its own late reset clears it. With
 second change of ``ready_toggle`` for an input-ready event and ran a
 program on no input frame. Cleared at once, each of these registers holds
 0 from the fall on, and the side that is reset late only samples it after
-its own reset. None of them reaches an SRAM pin. The port A clock muxes are
-left on the clocked chains. Each side of a mux resets its enable and its
-report together, and the side on ``clk`` can open its gate only when MBIST
-selects it, which needs the acknowledge from a TDM side that has left reset.
+its own reset. None of them reaches an SRAM pin.
+
+The port A clock muxes stay on the clocked chains, but the core's request
+for ``tdm_bclk`` (``request0``) has no reset. Cleared by the core's late
+reset, it fell for two core cycles after ``clk`` returned, while the TDM
+side was already running on port A, and a ``tdm_bclk`` edge that sampled the
+gap cost port A one edge, with the write or read at it. In reset ``select``
+and ``active1`` are low, so ``request0`` loads 1 at the next ``clk`` edge and
+never falls while the core is reset late. The hand-over stays free of
+glitches when a reset comes during memory BIST. The reset clears
+``enable1`` just after a ``clk`` edge, the gate passes the pulse of that
+edge only, ``request0`` rises at the following edge, and the ``tdm_bclk``
+gate opens at least two ``tdm_bclk`` edges after that. Each side of a mux
+resets its enable and its report together, and the side on ``clk`` can open
+its gate only when MBIST selects it, which needs the acknowledge from a TDM
+side that has left reset. A mux whose gate on ``clk`` is open when ``clk``
+stops can hand port A back only once ``clk`` runs, because that gate may
+hold its output high until the next falling edge.
 
 A clocked reset alone is not enough on ``clk``. The reset tree is slow (its
 leaves are reached about 3.5 ns after the clock edge at the slow corner),
