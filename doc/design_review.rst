@@ -501,3 +501,16 @@ B2 (metal-only) that mends it. The last rows were found while B2 was built.
        ``halt_request`` joins the mux of the core's pin registers, and the
        four TDM registers get a spare mux of their own.
      - ``test=bclk_stopped``
+   * - With ``clk`` stopped across ``rst_n``, the clocked chain reset the
+       core only when ``clk`` came back, while the TDM side already ran on
+       port A. ``request0`` of both port A clock muxes then fell for two
+       core cycles, and a ``tdm_bclk`` edge that sampled it (about four
+       phases in ten) dropped one port A edge. A transmitter read at that
+       edge sent a wrong word, or a receiver write was lost and the first
+       program after the restart read a stale input word.
+     - medium
+     - ``request0`` has no reset. In reset ``select`` and ``active1`` are
+       low, so it loads 1 at the next ``clk`` edge and stays high through
+       the late reset. The enables and reports of both sides keep the
+       clocked reset.
+     - ``test=clk_stopped``; ``make revb2-clock-mux``
