@@ -336,7 +336,8 @@ step  action                                                                    
                                                                                   at their clock's first edge, while those
                                                                                   behind the pins and those that carry
                                                                                   events between the domains take it at
-                                                                                  once
+                                                                                  once, and the port A clock muxes'
+                                                                                  request for ``tdm_bclk`` has no reset
 3     Hold ``rst_n`` low for at least 200 ns and ``trst_n`` low for at least      minimum lengths of the interface
       100 ns                                                                      specification, Resets
 4     Release ``trst_n`` with ``tms`` high                                        the TAP and boundary registers take

@@ -84,13 +84,13 @@ satipo_revb2,bench_program_start_ns,1.93067e+07
 satipo_revb2,cell_area_um2,594285
 satipo_revb2,core_area_um2,3.5009e+06
 satipo_revb2,die_area_um2,6.74353e+06
-satipo_revb2,excepted_endpoints,15404
+satipo_revb2,excepted_endpoints,15396
 satipo_revb2,exceptions,44
-satipo_revb2,hold_slack_ns,0.086226
+satipo_revb2,hold_slack_ns,0.086234
 satipo_revb2,max_delays_ns,8.68
 satipo_revb2,period_ns,8.68
-satipo_revb2,power_mw,78.4831
-satipo_revb2,setup_slack_ns,0.670073
-satipo_revb2,synth_cells,30495
-satipo_revb2,timed_endpoints,61501
-satipo_revb2,wire_length_um,2.32922e+06
+satipo_revb2,power_mw,78.4827
+satipo_revb2,setup_slack_ns,0.670081
+satipo_revb2,synth_cells,30497
+satipo_revb2,timed_endpoints,61491
+satipo_revb2,wire_length_um,2.32926e+06
