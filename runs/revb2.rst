@@ -8,7 +8,9 @@ synthesis with the released scripts (``NUM_CORES=4``, ``ROUTE_THREADS=8``),
 and ``make eco-revb2`` then ran on B1's database several times, as below.
 A later session on the same build folder moved the registers that cross
 between the clock domains to the early reset (section Crossing registers)
-and laid B2 out once more. The B1 files of the release 1.2 run are no longer on this machine, so this
+and laid B2 out once more, and a third took the reset off the request of
+the port A clock muxes (section Port A clock mux request) and laid it out
+again. The B1 files of the release 1.2 run are no longer on this machine, so this
 B1 was not compared with them byte for byte; its sign-off run in the same
 tree gave the release's verdict (SIGNOFF OPEN on the routing tool row
 alone).
@@ -196,8 +198,8 @@ split written as a case with the state machine's items, the same
 equivalence proved all 558 points, and no cell or wire of the layout
 changed, so the layout was kept.
 
-Sign-off of B2
---------------
+Sign-off of the layout with the crossing registers
+--------------------------------------------------
 
 ``make revb2-synth`` with the case form, then ``make signoff-revb2
 THREADS=8 SIGNOFF_FLAGS=--record`` on that layout, with the sources and
@@ -248,26 +250,152 @@ and so do the early checks of revision B, B0, B1 and B2 in ``make ci`` on
 of ``signoff/pending`` failed in these runs (runs table row
 ``tool-rows-retry-1.6d``).
 
+Clean-clone rebuild of that layout
+----------------------------------
+
+On a clean clone of ``2741ace`` with an empty ``build/``, ``make eco-revb1
+NUM_CORES=4 ROUTE_THREADS=8`` took 60 minutes, ``make eco-revb2
+NUM_CORES=8`` 23 and ``make signoff-revb2 THREADS=8`` 40. B1's and B2's
+``final.odb`` have the sha256 that the working tree's sign-off read
+(``8fbedba7`` and ``b5bdce1f``), B2's synthesis differs only in the
+clone's path in its source attributes, and ``strmcmp`` finds B2's stream
+the same, while 2,454 bytes of structure dates differ. It found the B1 and
+B2 streams different, as it must. The run ended::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN satipo_revb2 (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, faults
+    make signoff-revb2: every check passed
+
+``lock`` had no lock to compare beside that clone. Not run: a clean-clone
+``make signoff`` over the five levels.
+
+Port A clock mux request
+------------------------
+
+With ``clk`` stopped across ``rst_n``, B2's clocked chain reaches the core
+only when ``clk`` returns, and the core is then reset for one cycle. The
+port A clock muxes of ``u_ain`` and ``u_aout`` cleared their request for
+``tdm_bclk`` (``request0``) with that reset, so it fell from the first to the
+third ``clk`` edge while the TDM side already ran on port A. A ``tdm_bclk``
+edge that sampled the gap closed the ``tdm_bclk`` gate for one edge, and the
+transmitter's read or the receiver's write at that edge was lost. The patch
+takes the reset off ``request0``. In reset ``select`` and ``active1`` are
+low, so it loads 1 at the next edge. The patch script found the flop by its
+output and tied its clear pin high from a tie cell of the start, so no spare
+was added to B2's 36::
+
+    patch: u_core/u_ain/u_port_a_clock/request0$_DFF_P_ is u_core/u_ain/u_port_a_clock/request0$_DFF_PN0_ by its output u_core/u_ain/u_port_a_clock/request0
+    patch: u_core/u_ain/u_port_a_clock/request0$_DFF_PN0_/RESET_B from u_core/net12997 to u_core/u_ain/u_port_a_clock/_05_
+    map: u_core/u_ain/u_port_a_clock/revb2_1 (sg13g2_tiehi) is u_core/u_mac/accumulate_pipe[1]$_DFF_P__1680 on net1679, 40.5 um from its loads
+    revb2: 12 spares wired, 9 start pins reconnected
+    revb2: 133 routed nets to route again, 164 nets touched
+
+The bench test ``clk_stopped`` restarts ``clk`` with its first edge 5 to 9
+ns before a ``tdm_bclk`` edge two before a port A access, in eight trials a
+run. On B2's RTL before the change it failed in every trial, one wrong word
+each (``+seed=1`` shown, whose first four trials are the fixed ones that
+every seed runs)::
+
+    [994897.0 ns] MISMATCH output frame 3 channel 16 (lane 1 slot 0): expected 0x3d8dabcc, got 0xbf44e117
+    [1140729.9 ns] MISMATCH output frame 3 channel 76 (lane 4 slot 12): expected 0xbbee0938, got 0xbed15b6e
+    [1349062.7 ns] MISMATCH output frame 6 channel 68 (lane 4 slot 4): expected 0x3f0284a7, got 0x3dd8df44
+    [1536562.2 ns] MISMATCH output frame 7 channel 96 (lane 6 slot 0): expected 0xbbcb41c0, got 0xbf1a9bdf
+    BENCH FAIL 8 errors, first: output frame 3 channel 16 (lane 1 slot 0): expected 0x3d8dabcc, got 0xbf44e117
+
+The first two are transmitter reads of the frame in progress, the other two
+receiver writes that the first program after the restart read. With the
+change the test passes.
+
+The first record run of this layout failed ``gatesim`` on ``clk_stopped``
+alone, on both netlists with ``+verilator+seed+3`` and a random start::
+
+    fail final/test=clk_stopped: fails from seed3: BENCH FAIL 12 errors, first: output frame 2 channel 70 (lane 4 slot 6): expected 0xbe1279e5, got 0xbb8b6aa8
+
+The copy program loads instructions 0 to 127 only, and from a random start
+the other 1,920 were random. A probe on the RTL with
+``+verilator+rand+reset+2`` found instructions that wrote output channels
+(seed 12 wrote 0x3F436394 to channel 18 from instruction 128, the word of
+its errors), and the last two programs before each stop are judged only in
+the halves kept through the reset. The test now clears every memory with a
+whole March C- run through the TAP before it loads the program, and the
+all-zero instruction is a NOP that writes nothing.
+
+``make revb2-clock-mux`` judges the mux alone. On B2's copy the three seeds
+passed, the released mux lost ``tdm_bclk`` edges in each, and the copy with
+a hazard glitched::
+
+    rtl seed 1: PASS, as expected (1.5 s)
+        PASS phases: 64649 phases of clk_out, shortest high 4.253 ns, shortest low 4.253 ns (limit 4.251 ns, 19.936 ns without clk1)
+        PASS clk0 edges: 9110 rising edges checked while on clk0, 0 lost
+    reset_request seed 1: FAIL, as expected (1.5 s)
+        FAIL clk0 edges: 8353 rising edges checked while on clk0, 44 lost
+    unsafe seed 1: FAIL, as expected (1.4 s)
+        FAIL phases: 1170 of 70758 phases short or unknown, shortest high 4.253 ns, shortest low 0.006 ns (limit 4.251 ns, 19.936 ns without clk1)
+    clock mux runner: 9 of 9 runs as expected
+
+The released mux also gave one short low phase (0.990 ns) in seed 1, where
+``select`` rose after its request's gap. A bench variant that raised
+``select`` as soon as ``on_clk0`` was high made B2's mux fail too (low phases
+of 0.3 to 2.5 ns, seeds 1 to 5). The mux relies on MBIST to raise
+``select`` only after ``on_clk0`` has settled, which its halt handshake
+gives as far as its RTL reads, and the check keeps to that order.
+
+Sign-off of B2
+--------------
+
+``make eco-revb2 NUM_CORES=8`` on the sources of ``5c0db2c`` took 23
+minutes and routed 133 nets again (the frozen check counts 187 rerouted
+against B1). ``make signoff-revb2 THREADS=8 SIGNOFF_FLAGS=--record`` then
+ran twice on that layout. The first, with the first form of
+``clk_stopped``, failed on ``gatesim`` alone (above). The second, on the
+sources of ``24c2ced``, passed 29 checks with ``routing`` open on its tool
+row::
+
+    PASS  bench        16 of 16 items passed, 291 s
+    PASS  equiv        6 of 6 items passed, 1081 s
+    PASS  gatesim      22 of 22 items passed, 1091 s
+    PASS  mutants      2 of 2 items passed, 1380 s
+    PASS  drc          3 of 3 items passed, 1400 s
+    SIGNOFF OPEN satipo_revb2 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+    make signoff-revb2: every check passed
+
+``equiv`` proved 3,723 of 3,723 registers' next states and 3,687 resets
+and sets. The eleven bench runs took 43 s in all, ``clk_stopped`` among
+them. The mutants check caught 27 of 30 and 18 of 20, with the same five
+survivors as before. The worst setup path is unchanged::
+
+    setup/func/slow_1p08V_125C: 0.67008 ns (at least 0), u_core/u_mbist/op_data$_DFFE_PN0P_/Q to u_core/u_coef1/u_macro/A_BIST_DIN[27]
+
+Our reset timing check passed at every corner (hold +0.682 ns at the fast
+corner, enables held off with +3.118 ns at the slow one). ``make
+revb2-sram-check`` passed, ``make base-layers-revb2`` found the 21 layers
+below Metal1 the same as B1's, ``make picture-revb2`` drew the same picture
+as before (36 spares of B2), and ``make drc-revb2`` passed the kit's extra
+rules in 38 minutes with 3 threads, not counting the 781 markers inside the
+bond pads' black boxes. In the same build ``make revb2-sram-check-case``
+failed B1's RTL on the pin timing check and the MBIST restarts, and ``make
+revb2-reset-timing-case`` failed B1 on its ``rst_n`` paths, as they must.
+``make views-revb2`` wrote every hand-off view from commit ``ac2cf20`` and
+read each back, the spare map included (1,324 free spares).
+
 Before and after
 ----------------
 
-Before is this build's B1 and after is B2's layout with the crossing
-registers, written by ``runs/stepping_table.py`` from the two sign-off
-runs and the own checks. B1's sign-off run in this build gave the release
-1.2 figures for setup, hold, skew, insertion, TDM output and IR, and
-passed ``record`` against ``runs/signoff.csv``. The first B2 layout's
-figures are in the runs table row ``revb2-worktree``.
+Before is this build's B1 and after is this B2, written by
+``runs/stepping_table.py`` from the two sign-off runs and the own checks.
+The layout with the crossing registers gave the same figures except 178
+nets rerouted and setup in ``shift`` of +1.748 / +4.579 / +6.090 ns.
 
 ========================================  =======================================================  =======================================================
 figure                                    B1                                                       B2
 ========================================  =======================================================  =======================================================
 verdict                                   OPEN, 30 passed, open: routing                           OPEN, 29 passed, open: routing
 cells added, removed, resized, moved      0, 0, 0, 0                                               0, 0, 0, 0
-nets rerouted                             127                                                      178
+nets rerouted                             127                                                      187
 ``frozen`` items kept                     ports, pins, pin_order, outline, placement, base_layers  ports, pins, pin_order, outline, placement, base_layers
 equivalence, registers                    3,687 of 3,687                                           3,723 of 3,723
 setup WNS ``func``, slow / typ / fast     +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
-setup WNS ``shift``, slow / typ / fast    +1.758 / +4.584 / +6.089 ns                              +1.748 / +4.579 / +6.090 ns
+setup WNS ``shift``, slow / typ / fast    +1.758 / +4.584 / +6.089 ns                              +1.752 / +4.581 / +6.090 ns
 setup WNS ``capture``, slow / typ / fast  +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
 setup WNS ``bist``, slow / typ / fast     +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
 setup WNS ``extest``, slow / typ / fast   +0.487 / +2.397 / +3.003 ns                              +0.670 / +2.435 / +3.024 ns
@@ -288,31 +416,7 @@ TDM output valid, slow                    9.463 ns                              
 open items                                routing top_layer                                        routing top_layer
 ========================================  =======================================================  =======================================================
 
-Runs table rows: ``revb1-b2-session``, ``revb2-reset-first-form-bsdl`` (the
-BSDL check's failure, no layout), ``revb2-reset-timing-clocked-chain-only``
-(the reset timing check's worst port on B1's layout, estimated wiring),
-``revb2-mbist-early-end-trial`` (the trial's estimated wiring),
-``revb2-first-signoff`` (stopped after ``slack``, hold not read),
-``revb2-worktree`` (the first layout), ``revb2-bclk-stopped-bench`` (the
-bench test on that RTL), ``revb2-crossing-first-equiv`` (the layout with
-the crossing registers, judged with the first split), ``revb2-crossing``,
-``revb2-extra-drc`` and ``revb2-clean-clone``.
-
-Clean-clone rebuild
--------------------
-
-On a clean clone of ``2741ace`` with an empty ``build/``, ``make eco-revb1
-NUM_CORES=4 ROUTE_THREADS=8`` took 60 minutes, ``make eco-revb2
-NUM_CORES=8`` 23 and ``make signoff-revb2 THREADS=8`` 40. B1's and B2's
-``final.odb`` have the sha256 that the working tree's sign-off read
-(``8fbedba7`` and ``b5bdce1f``), B2's synthesis differs only in the
-clone's path in its source attributes, and ``strmcmp`` finds B2's stream
-the same, while 2,454 bytes of structure dates differ. It found the B1 and
-B2 streams different, as it must. The run ended::
-
-    PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF OPEN satipo_revb2 (not signed off): 29 passed; open: routing; not applicable: lock, rebuilt, levels, faults
-    make signoff-revb2: every check passed
-
-``lock`` had no lock to compare beside that clone. Not run: a clean-clone
-``make signoff`` over the five levels.
+Runs table rows: ``revb2-clk-stopped-bench`` (the test on the earlier
+RTL), ``revb2-clock-mux-first-record`` (``gatesim`` failed),
+``revb2-clock-mux``, ``revb2-clock-mux-extra-drc`` and
+``revb2-clock-mux-unit``.

@@ -45,3 +45,8 @@ revb2-extra-drc,drc,,,,,0,1856210
 ci-clean-synth-race,ci,,,,,,
 revb2-clean-clone,signoff,0.670,0.000,0.086,0,0,1856210
 tool-rows-retry-1.6d,signoff,,,,,,
+revb2-clk-stopped-bench,bench,,,,,,
+revb2-clock-mux-first-record,signoff,0.670,0.000,0.086,0,0,1856210
+revb2-clock-mux,signoff,0.670,0.000,0.086,0,0,1856210
+revb2-clock-mux-extra-drc,drc,,,,,0,1856210
+revb2-clock-mux-unit,bench,,,,,,
