@@ -41,3 +41,12 @@ flow the two goals ``clean_synth synth``, and under the jobserver of
 ``mem.json`` and the ``1_*`` results while Yosys wrote them. The five
 recipes now run the flow with ``-j1``, and ``make ci`` on a clean clone of
 ``a578b84`` passed in 14.3 minutes.
+
+With ``make revb2-clock-mux`` and the bench test ``clk_stopped`` in
+``ci-revb2``, ``.ci/run`` on a clean clone of ``ac2cf20`` with an empty
+``HOME`` passed in 947 s (exit status 0), while a clean-clone rebuild of
+B2 ran its sign-off beside it with eight threads (runs table row
+``ci-clock-mux``). Among its lines::
+
+    clock mux runner: 9 of 9 runs as expected
+    revb2-sram-check: every run passed

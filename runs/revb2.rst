@@ -420,3 +420,25 @@ Runs table rows: ``revb2-clk-stopped-bench`` (the test on the earlier
 RTL), ``revb2-clock-mux-first-record`` (``gatesim`` failed),
 ``revb2-clock-mux``, ``revb2-clock-mux-extra-drc`` and
 ``revb2-clock-mux-unit``.
+
+Clean-clone rebuild
+-------------------
+
+On a clean clone of ``24c2ced`` with an empty ``build/``, ``make eco-revb1
+NUM_CORES=4 ROUTE_THREADS=8`` took 65 minutes, ``make eco-revb2
+NUM_CORES=8`` 25 and ``make signoff-revb2 THREADS=8`` about 40, beside the
+working tree's runs. B1's and B2's ``final.odb`` have the sha256 of the
+working tree's (``8fbedba7`` and ``1bed2b55``), and ``strmcmp`` finds B2's
+stream the same and B1's and B2's different, as it must. Of the sign-off
+run's 153 figures only the bench's wall time differed (42.5 s against
+43.4 s). Every own check passed, and the run ended::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail excepted_endpoints: 15396, recorded as 15404 (within 0.02)
+    SIGNOFF FAIL satipo_revb2 (not signed off): 28 passed; failed: record; open: routing; not applicable: lock, rebuilt, levels, faults
+
+The clone's ``runs/signoff.csv`` held the earlier layout's figure, and the
+record run in the working tree wrote this layout's 15,396 in ``ac2cf20``.
+``lock`` had no lock to compare beside the clone (runs table row
+``revb2-clock-mux-clean-clone``).
+
