@@ -612,10 +612,10 @@ and no program starts before the input-ready event of frame 0 (B2).
 
 A core whose ``clk`` is stopped across ``rst_n`` enters reset only when
 ``clk`` returns. The TDM side leaves reset on its own clock and meanwhile
-writes every input frame whole and sends output half ``k mod 2`` in frame
-``k`` as the memories kept it. The late reset of the core leaves port A on
-``tdm_bclk``, so the first program after the restart reads its input frame
-whole (B2). The mux can leave ``clk`` only at ``clk`` edges. If ``clk``
+writes every input frame whole and, from frame 2, sends output half
+``k mod 2`` in frame ``k`` as the memories kept it. The late reset of the
+core leaves port A on ``tdm_bclk``, so the first program after the restart
+reads its input frame whole (B2). The mux can leave ``clk`` only at ``clk`` edges. If ``clk``
 stops while memory BIST holds port A, the TDM side's port A accesses after
 a reset are lost until ``clk`` runs again. At power-up the request is
 unknown until the second ``clk`` edge, so a TDM side that runs before then
