@@ -442,3 +442,15 @@ record run in the working tree wrote this layout's 15,396 in ``ac2cf20``.
 ``lock`` had no lock to compare beside the clone (runs table row
 ``revb2-clock-mux-clean-clone``).
 
+Tool rows
+---------
+
+The routing tool row failed again in B2's record run and in ``signoff run
+--only routing`` of ``satipo``, revision B, B0 and B1 on 28 December
+(signoff 1.6d), each with ``32 nets above Metal5`` on the bond pads. The
+early checks of revision B, B0, B1 and B2 in ``make ci`` on ``ac2cf20``
+again found the two capture-mode exceptions matching no path (``2 of 44
+exceptions match no path in any mode``). Each of the nine rows of
+``signoff/pending`` failed in these runs (runs table row
+``tool-rows-retry-clock-mux``).
+

@@ -52,3 +52,4 @@ revb2-clock-mux-extra-drc,drc,,,,,0,1856210
 revb2-clock-mux-unit,bench,,,,,,
 ci-clock-mux,ci,,,,,,
 revb2-clock-mux-clean-clone,signoff,0.670,0.000,0.086,0,0,1856210
+tool-rows-retry-clock-mux,signoff,,,,,,
