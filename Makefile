@@ -76,6 +76,7 @@ ci-layout:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check_floorplan
+	$(MAKE) antenna-case
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off run,
 # then the own checks on the final netlist and layout, then the same for

@@ -20,9 +20,9 @@ SIGNOFF_VARS ?=
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 own_spef = $(if $(OWN_SPEF_DIR),$(OWN_SPEF_DIR)/$(1).spef)
 
-.PHONY: own-checks clock-tree tm2-spacing ir-own chip tdm-out-valid signal-layers
+.PHONY: own-checks clock-tree tm2-spacing ir-own chip tdm-out-valid signal-layers antenna antenna-case drc
 
-own-checks: chip signal-layers tm2-spacing clock-tree clock-tree-case tdm-out-valid ir-own
+own-checks: chip signal-layers tm2-spacing clock-tree clock-tree-case tdm-out-valid ir-own antenna
 
 # Every mode and corner runs, and the target fails if any of them failed.
 clock-tree:
@@ -90,3 +90,27 @@ ir-own: $(filter $(OWN_OUT)/%,$(IR_PROGRAM) $(IR_BIST))
 	CHECK_DB=$(OWN_DB) CHECK_CORNER=typ_1p20V_25C CHECK_SPEF=$(call own_spef,typ_1p20V_25C) CHECK_SDC=scripts/ir_clocks.sdc \
 	  IR_PROGRAM=$(IR_PROGRAM) IR_BIST=$(IR_BIST) IR_OUT=$(OWN_OUT)/ir \
 	  $(OWN_OPENROAD) scripts/check_ir.tcl 2>&1 | tee $(OWN_OUT)/ir.log; test $${PIPESTATUS[0]} -eq 0
+
+# Antenna ratios on the stream, with the gates and wires inside the kit
+# macros, which the router's check does not see (about half an hour)
+ANTENNA_THREADS ?= 4
+antenna:
+	scripts/run_antenna.sh $(OWN_GDS) satipo_chip $(OWN_OUT)/antenna $(ANTENNA_THREADS)
+
+# Bad cases: a long wire on a gate with no diode, and one whose diode joins
+# it only on Metal4. The target passes only when the check fails on both
+# and passes the same wire with its diode joined on Metal2.
+ANTENNA_CASE = build/checks/antenna-case
+antenna-case:
+	@mkdir -p $(ANTENNA_CASE)
+	klayout -b -r tests/cases/antenna/antenna_case.py -rd output_dir=$(ANTENNA_CASE)
+	scripts/run_antenna.sh $(ANTENNA_CASE)/antenna_good.gds antenna_good $(ANTENNA_CASE)/good 2
+	@if scripts/run_antenna.sh $(ANTENNA_CASE)/antenna_bad.gds antenna_bad $(ANTENNA_CASE)/bad 2 > $(ANTENNA_CASE)/bad.log 2>&1; then \
+	  cat $(ANTENNA_CASE)/bad.log; echo "antenna-case: the check passed the bad structures"; exit 1; fi; \
+	cat $(ANTENNA_CASE)/bad.log; \
+	grep -q '^antenna: Ant.b_Metal3: 4 markers' $(ANTENNA_CASE)/bad.log || { echo "antenna-case: the check failed but not on both gates of both structures"; exit 1; }; \
+	echo "antenna-case: the check failed on both bad structures, as it must"
+
+# The kit's full deck, extra rules included, on the release's stream
+drc:
+	$(SIGNOFF) run signoff/satipo_drc.toml --only drc --out build/signoff/satipo_drc -j $(THREADS)
