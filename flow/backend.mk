@@ -55,7 +55,7 @@ $(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
 	    --reference-dir $(FLOW_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt flow/fill_front.py flow/fill_metal.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt flow/fill_front.py flow/fill_metal.py flow/slits.py
 	mkdir -p $(GDS_WORK)
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_FILES)" \
 	    -rd seal_file= -rd out_file=$(GDS_WORK)/merged.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
@@ -68,8 +68,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt flow/fill_f
 	    -rd work=$(GDS_WORK) 2>&1 | tee $(GDS_WORK)/fill_front.log; test $${PIPESTATUS[0]} -eq 0
 	klayout -zz -r flow/fill_metal.py -rd input=$(GDS_WORK)/front_fill.gds -rd output=$(GDS_WORK)/metal_fill.gds \
 	    2>&1 | tee $(GDS_WORK)/fill_metal.log; test $${PIPESTATUS[0]} -eq 0
-	$(KIT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ -rd no_metal \
+	$(KIT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(GDS_WORK)/top_fill.gds -rd no_activ -rd no_metal \
 	    $(GDS_WORK)/metal_fill.gds 2>&1 | tee $(GDS_WORK)/top_fill.log; test $${PIPESTATUS[0]} -eq 0
+	klayout -zz -r flow/slits.py -rd input=$(GDS_WORK)/top_fill.gds -rd output=$@ \
+	    2>&1 | tee $(GDS_WORK)/slits.log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: picture-final
 picture-final: $(FLOW_DIR)/final.gds

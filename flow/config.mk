@@ -16,9 +16,14 @@ SRAM_WIDE = RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_NARROW = RM_IHPSG13_1P_512x32_c2_bm_bist
 SRAM_DUAL = RM_IHPSG13_2P_256x32_c2_bm_bist
 
-export ADDITIONAL_LEFS = $(IO_DIR)/lef/$(SRAM_WIDE).lef \
-                         $(SRAM_DIR)/lef/$(SRAM_NARROW).lef \
-                         $(SRAM_DIR)/lef/$(SRAM_DUAL).lef \
+# The SRAMs' LEFs are read from copies that carry each input's own wire in
+# its antenna gate area (flow/macro_lef.py).
+MACRO_LEF_SOURCES = $(IO_DIR)/lef/$(SRAM_WIDE).lef \
+                    $(SRAM_DIR)/lef/$(SRAM_NARROW).lef \
+                    $(SRAM_DIR)/lef/$(SRAM_DUAL).lef
+MACRO_LEF_DIR = $(CURDIR)/build/lef
+MACRO_LEFS = $(addprefix $(MACRO_LEF_DIR)/,$(notdir $(MACRO_LEF_SOURCES)))
+export ADDITIONAL_LEFS = $(MACRO_LEFS) \
                          $(IO_DIR)/lef/sg13g2_io.lef \
                          $(IO_DIR)/lef/bondpad_70x70.lef
 export ADDITIONAL_GDS = $(IO_DIR)/gds/$(SRAM_WIDE).gds \

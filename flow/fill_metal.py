@@ -8,12 +8,12 @@ METALS = [8, 10, 30, 50, 67]
 DRAWN, PIN, FILL, NO_FILL = 0, 2, 22, 23
 # The kit's own metal fill keeps 1.5 to 2 um between squares, which left
 # 800 um windows over the routed logic at 17 to 25% against the 25% of
-# MFil.h. Squares of 0.6 um at a 1.0 um pitch fit wherever three tracks are
-# free. The deck asks only 0.42 um to drawn metal (MFil.c) and at most 5 um
-# of fill width (MFil.a2).
+# MFil.h. Squares of 1.0 um at a 1.44 um pitch are the smallest that the
+# extra filler rules allow (MxFil.a1, width at least 1.0 um, and MxFil.b,
+# space at least 0.42 um). The deck asks 0.42 um to drawn metal (MFil.c).
 SPACE_UM = 0.42
-SQUARE_UM = 0.6
-PITCH_UM = 1.0
+SQUARE_UM = 1.0
+PITCH_UM = 1.44
 
 layout = pya.Layout()
 layout.read(input)

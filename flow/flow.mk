@@ -29,7 +29,7 @@ define write_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
-$(SUMS)/synth.sum: $(VERILOG_FILES) flow/config.mk constraints/func.sdc FORCE
+$(SUMS)/synth.sum: $(VERILOG_FILES) flow/config.mk flow/macro_lef.py constraints/func.sdc FORCE
 	$(write_sum)
 
 $(SUMS)/floorplan.sum: $(SUMS)/synth.sum flow/floorplan.tcl flow/open.tcl FORCE
@@ -51,7 +51,10 @@ place: $(FLOW_DIR)/place.odb
 
 # One job, since under a parallel make the flow's clean_synth runs beside
 # synth and can delete its results as they are written.
-$(SYNTH_ODB): $(SUMS)/synth.sum
+$(MACRO_LEFS) &: $(MACRO_LEF_SOURCES) flow/macro_lef.py
+	python3 -B flow/macro_lef.py --output-dir $(MACRO_LEF_DIR) $(MACRO_LEF_SOURCES)
+
+$(SYNTH_ODB): $(SUMS)/synth.sum | $(MACRO_LEFS)
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) clean_synth synth
 
 $(FLOW_DIR)/floorplan.odb: $(SUMS)/floorplan.sum | $(SYNTH_ODB)

@@ -106,3 +106,8 @@ ci-revb:
 	$(MAKE) -C $(REVB_SRC) -f model/model.mk model-check MODEL_BUILD=$(abspath $(REVB_DIR)/model)
 	$(SIGNOFF) run $(REVB_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/revb-ci -j $(THREADS)
 	$(MAKE) -k revb-round-check revb-round-check-case revb-bsdl early-revb early-revb0
+
+# The kit's full deck, extra rules included, on revision B's stream
+.PHONY: drc-revb
+drc-revb:
+	$(SIGNOFF) run signoff/satipo_revb_drc.toml --only drc --out build/signoff/satipo_revb_drc -j $(THREADS)

@@ -47,7 +47,7 @@ $(REVB_FLOW)/final.odb: $(REVB_FLOW)/eco.odb flow/finish.tcl flow/open.tcl
 
 # The layout recipe of the release, run on the revision B folder. Its
 # database is made above, so the inner make must not look behind it.
-$(REVB_FLOW)/final.gds: $(REVB_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py
+$(REVB_FLOW)/final.gds: $(REVB_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py flow/slits.py
 	# -o keeps the sub-make from rebuilding final.odb, but it also makes
 	# final.odb look older than the old GDS: remove that first.
 	rm -f $@

@@ -28,7 +28,7 @@ REVB_BASE_NETLIST ?= build/flow/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 # One job, since under a parallel make the flow's clean_synth runs beside
 # synth and can delete its results as they are written.
-revb-synth: revb-sources
+revb-synth: revb-sources $(MACRO_LEFS)
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb \
 	    WORK_HOME=$(abspath $(REVB_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB_SRC))/rtl/*.v))" \
 	    clean_synth synth

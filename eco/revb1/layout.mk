@@ -60,16 +60,8 @@ $(REVB1_FLOW)/eco.odb $(REVB1_SPARE_MAP) &: $(REVB1_START) $(REVB1_SPARE_PATCH) 
 $(REVB1_FLOW)/final.odb: $(REVB1_FLOW)/eco.odb flow/finish.tcl flow/open.tcl
 	$(REVB1_STAGE) flow/finish.tcl 2>&1 | tee $(REVB1_FLOW)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
-# The release's stream, then B1's own metal fill in place of the release's
-# and slits in the wide TopMetal2 pad straps (each script says why)
-$(REVB1_FLOW)/final.gds: $(REVB1_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py eco/revb1/fill_metal.py \
-                         eco/revb1/slits.py
+$(REVB1_FLOW)/final.gds: $(REVB1_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py flow/slits.py
 	rm -f $@
 	$(MAKE) FLOW_DIR=$(REVB1_FLOW) -o $(REVB1_FLOW)/final.odb $(REVB1_FLOW)/final.gds
-	mv $@ $(REVB1_FLOW)/gds/release_fill.gds
-	klayout -zz -r eco/revb1/fill_metal.py -rd input=$(REVB1_FLOW)/gds/release_fill.gds -rd output=$(REVB1_FLOW)/gds/b1_fill.gds \
-	    2>&1 | tee $(REVB1_FLOW)/gds/fill_b1.log; test $${PIPESTATUS[0]} -eq 0
-	klayout -zz -r eco/revb1/slits.py -rd input=$(REVB1_FLOW)/gds/b1_fill.gds -rd output=$@ \
-	    2>&1 | tee $(REVB1_FLOW)/gds/slits.log; test $${PIPESTATUS[0]} -eq 0
 
 endif

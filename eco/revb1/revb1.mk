@@ -26,7 +26,7 @@ REVB1_NETLIST := $(REVB1_FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/revb1
 
 # One job, since under a parallel make the flow's clean_synth runs beside
 # synth and can delete its results as they are written.
-revb1-synth: revb1-sources
+revb1-synth: revb1-sources $(MACRO_LEFS)
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb1 \
 	    WORK_HOME=$(abspath $(REVB1_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB1_SRC))/rtl/*.v))" \
 	    clean_synth synth

@@ -76,15 +76,8 @@ $(REVB2_FLOW)/eco.odb $(REVB2_SPARE_MAP) &: $(REVB2_START) $(REVB2_SPARE_PATCH) 
 $(REVB2_FLOW)/final.odb: $(REVB2_FLOW)/eco.odb flow/finish.tcl flow/open.tcl
 	$(REVB2_STAGE) flow/finish.tcl 2>&1 | tee $(REVB2_FLOW)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
-# The release's stream, then B1's metal fill and pad strap slits, as on B1
-$(REVB2_FLOW)/final.gds: $(REVB2_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py eco/revb1/fill_metal.py \
-                         eco/revb1/slits.py
+$(REVB2_FLOW)/final.gds: $(REVB2_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py flow/slits.py
 	rm -f $@
 	$(MAKE) FLOW_DIR=$(REVB2_FLOW) -o $(REVB2_FLOW)/final.odb $(REVB2_FLOW)/final.gds
-	mv $@ $(REVB2_FLOW)/gds/release_fill.gds
-	klayout -zz -r eco/revb1/fill_metal.py -rd input=$(REVB2_FLOW)/gds/release_fill.gds -rd output=$(REVB2_FLOW)/gds/b2_fill.gds \
-	    2>&1 | tee $(REVB2_FLOW)/gds/fill_b2.log; test $${PIPESTATUS[0]} -eq 0
-	klayout -zz -r eco/revb1/slits.py -rd input=$(REVB2_FLOW)/gds/b2_fill.gds -rd output=$@ \
-	    2>&1 | tee $(REVB2_FLOW)/gds/slits.log; test $${PIPESTATUS[0]} -eq 0
 
 endif

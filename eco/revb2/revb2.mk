@@ -26,7 +26,7 @@ REVB2_NETLIST := $(REVB2_FLOW)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/revb2
 
 # One job, since under a parallel make the flow's clean_synth runs beside
 # synth and can delete its results as they are written.
-revb2-synth: revb2-sources
+revb2-synth: revb2-sources $(MACRO_LEFS)
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb2 \
 	    WORK_HOME=$(abspath $(REVB2_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB2_SRC))/rtl/*.v))" \
 	    clean_synth synth
@@ -51,7 +51,7 @@ revb2-logic-sources:
 	    patch -d $(REVB2_LOGIC_SRC) -p1 --no-backup-if-mismatch --forward -s < $$patch || exit 1; \
 	done
 
-revb2-logic-synth: revb2-logic-sources
+revb2-logic-synth: revb2-logic-sources $(MACRO_LEFS)
 	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=$(NUM_CORES) FLOW_VARIANT=revb2_logic \
 	    WORK_HOME=$(abspath $(REVB2_LOGIC_FLOW))/orfs VERILOG_FILES="$(sort $(wildcard $(abspath $(REVB2_LOGIC_SRC))/rtl/*.v))" \
 	    clean_synth synth

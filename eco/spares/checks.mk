@@ -47,3 +47,8 @@ clock-tree-spare-case:
 # Sign-off of B0: revision B's sources and program load on the B0 layout,
 # chains against revision B's table
 $(eval $(call stepping,revb0,$(REVB0_DIR),$(REVB_SRC),$(REVB_FLOW),$(REVB_IDCODE),signoff/program_power_revb.toml,-D flow=$(REVB0_FLOW)))
+
+# The kit's full deck, extra rules included, on B0's stream
+.PHONY: drc-revb0
+drc-revb0:
+	$(SIGNOFF) run signoff/satipo_revb0_drc.toml --only drc --out build/signoff/satipo_revb0_drc -j $(THREADS)

@@ -23,7 +23,7 @@ $(REVB0_FLOW)/eco.odb $(SPARE_MAP) &: $(REVB0_START) eco/spares/spares.tcl flow/
 $(REVB0_FLOW)/final.odb: $(REVB0_FLOW)/eco.odb flow/finish.tcl flow/open.tcl
 	$(REVB0_STAGE) flow/finish.tcl 2>&1 | tee $(REVB0_FLOW)/finish.log; test $${PIPESTATUS[0]} -eq 0
 
-$(REVB0_FLOW)/final.gds: $(REVB0_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py
+$(REVB0_FLOW)/final.gds: $(REVB0_FLOW)/final.odb flow/fill_front.py flow/fill_metal.py flow/slits.py
 	rm -f $@
 	$(MAKE) FLOW_DIR=$(REVB0_FLOW) -o $(REVB0_FLOW)/final.odb $(REVB0_FLOW)/final.gds
 

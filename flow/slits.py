@@ -1,9 +1,9 @@
-# TopMetal2 slits of B1: klayout -zz -r eco/revb1/slits.py -rd input= -rd output=
+# TopMetal2 slits: klayout -zz -r flow/slits.py -rd input= -rd output=
 # The kit's extra rules want a slit in TopMetal2 wider than 30 um (Slt.c.TM2).
-# The supply pad straps of the power grid are 43 and 55 um wide. B1 may
-# change only metal, so each strap gets rows of slits (134/24) along its
-# length: 4 um wide, at most 18 um long with 2 um of metal between them,
-# 1 um inside the metal and 1 um clear of TopVia2 (Slt.a, b, f, h4). Once a
+# The supply pad straps of the power grid are 43 and 55 um wide, so each
+# strap gets rows of slits (134/24) along its length: 4 um wide, at most
+# 18 um long with 2 um of metal between them, 1 um inside the metal and
+# 1 um clear of TopVia2 (Slt.a, b, f, h4). Once a
 # plate has slits, the main deck wants them to cover 6% of every plate
 # wider than 35 um (Slt.i), so rows are added until each plate has 8%.
 
