@@ -838,6 +838,40 @@
       check_word($sformatf("register 0x%h %s", REG_AG0_BASE + i, what), burst_buffer[i], 32'h0);
   endtask
 
+  // rst_n while a program is in its pipeline tail, the eight core cycles from
+  // its last issue to its end. A tail kept through the reset would end a
+  // program after the release and step the generator pointers. The program
+  // starts 3 to 4 core cycles after the position 7 edge, so its tail lies
+  // about CYCLES - 5 to CYCLES + 3 cycles after that edge, with CYCLES taken
+  // from the program before. The falls come at CYCLES - 3, - 1 and + 1, so
+  // that a start one cycle off still leaves two of them in the tail. A
+  // program too long to end before position 480 makes the fall come at once.
+  task automatic reset_in_program_tail;
+    integer attempt;
+    real fall_ns;
+    reg [31:0] cycles;
+    spi_write(REG_CTRL, CTRL_RUN);
+    wait_position(511);
+    wait_position(480);
+    spi_read(REG_CYCLES, cycles);
+    for (attempt = 0; attempt < 3; attempt = attempt + 1) begin
+      if (attempt > 0) begin
+        spi_write(REG_CTRL, CTRL_RUN);
+        wait_position(511);
+        wait_position(20);
+      end
+      fall_ns = frame_start_ns[tdm_frame % 1024] + 7.0 * bclk_period
+                + (cycles - 3.0 + 2.0 * attempt) * clk_period;
+      if (fall_ns > $realtime)
+        #(fall_ns - $realtime);
+      tdm_renumber_after = $realtime + 200.0 + 3.0 * bclk_period;
+      tdm_renumber = 1'b1;
+      reset_pulse_checked(200.0, $sformatf("in a program tail, attempt %0d", attempt));
+      #(100.0);
+      check_reset_registers($sformatf("after rst_n in a program tail, attempt %0d", attempt));
+    end
+  endtask
+
   task automatic test_resets;
     reg [31:0] word;
     reg [31:0] ignored;
@@ -918,6 +952,7 @@
     spi_check_miso = 1'b1;
     check_reset_registers("after an SPI write cut by rst_n");
     wait_frames_done(3);
+    reset_in_program_tail();
   endtask
 
   // The release of rst_n steps through one bit clock period in core clock
