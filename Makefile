@@ -79,7 +79,8 @@ ci-layout:
 	$(MAKE) antenna-case
 
 # full sign-off from a clean checkout: the layout to GDS, the sign-off run,
-# then the own checks on the final netlist and layout, then the same for
+# then the own checks on the final netlist and layout and the kit's extra DRC
+# rules on the stream, then the same for
 # revision B on its ECO database and for its steppings B0 (spare cells), B1
 # and B2 (metal-only) on theirs (SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv for every level). A stepping is built only when the one
@@ -90,18 +91,23 @@ signoff: finish
 	$(MAKE) scan-sim NETLIST=$(FLOW_DIR)/final.v || failed="$$failed scan-sim"; \
 	$(MAKE) bsdl extest xcheck mbist-jtag CHECKS_DESIGN="$(FLOW_DIR)/final.v tests/scan/physical_cells.v" || failed="$$failed netlist-sims"; \
 	$(MAKE) own-checks OWN_SPEF_DIR=build/signoff/satipo/parasitics || failed="$$failed own-checks"; \
+	$(MAKE) drc || failed="$$failed drc"; \
 	$(MAKE) signoff-revb || failed="$$failed revb"; \
+	$(MAKE) drc-revb || failed="$$failed drc-revb"; \
 	if [ -s $(REVB_FLOW)/final.gds ] && $(MAKE) eco-spares; then \
 	  $(MAKE) signoff-revb0 || failed="$$failed revb0"; \
+	  $(MAKE) drc-revb0 || failed="$$failed drc-revb0"; \
 	  if [ -s $(REVB0_FLOW)/final.gds ] && $(MAKE) eco-revb1; then \
 	    $(MAKE) signoff-revb1 || failed="$$failed revb1"; \
 	    $(MAKE) base-layers-revb1 || failed="$$failed base-layers"; \
 	    $(MAKE) base-layers-case || failed="$$failed base-layers-case"; \
+	    $(MAKE) drc-revb1 || failed="$$failed drc-revb1"; \
 	    if [ -s $(REVB1_FLOW)/final.gds ] && $(MAKE) revb2-sources eco-revb2; then \
 	      $(MAKE) signoff-revb2 || failed="$$failed revb2"; \
 	      $(MAKE) revb2-reset-timing || failed="$$failed revb2-reset-timing"; \
 	      $(MAKE) revb2-reset-timing-case || failed="$$failed revb2-reset-timing-case"; \
 	      $(MAKE) base-layers-revb2 || failed="$$failed base-layers-revb2"; \
+	      $(MAKE) drc-revb2 || failed="$$failed drc-revb2"; \
 	    else failed="$$failed eco-revb2"; fi; \
 	  else failed="$$failed eco-revb1"; fi; \
 	else failed="$$failed eco-spares"; fi; \

@@ -360,28 +360,26 @@ it did.
        least 0.42 um): 60.5 million markers on the first B1 stream, whose
        17 GB report stopped the run for want of memory.
      - high
-     - B1 draws its Metal1 to Metal5 fill again, 1.0 um squares at a
-       1.44 um pitch (``eco/revb1/fill_metal.py``), which a metal-only
-       change may do. Release 1.0.1, revision B and B0 keep the release's
-       fill, since their streams must rebuild as released.
-     - ``make drc-revb1`` on the B1 stream; ``drc`` of ``satipo_revb1``
-       with the density rules; ``make base-layers-revb1``.
+     - The Metal1 to Metal5 fill is 1.0 um squares at a 1.44 um pitch
+       (``flow/fill_metal.py``) on every level's stream.
+     - ``make drc``, ``drc-revb``, ``drc-revb0``, ``drc-revb1`` and
+       ``drc-revb2``; ``drc`` of each level with the density rules; ``make
+       base-layers-revb1``.
    * - The supply pad straps of the power grid are 55 um wide on TopMetal2
        (43 um for the two ground straps that cross the ring on the east and
        west sides), and the kit's extra rules want a slit in TopMetal2 wider
        than 30 um (Slt.c.TM2): 6 markers on the B1 stream once its fill met
        the filler rules.
      - medium
-     - B1's stream gets two rows of slits (134/24) along each of the six
-       straps, 4 um wide, at most 18 um long, 1 um inside the metal and
-       clear of TopVia2 (``eco/revb1/slits.py``), which stops when a strap
+     - Every level's stream gets two rows of slits (134/24) along each of
+       the six straps, 4 um wide, at most 18 um long, 1 um inside the metal
+       and clear of TopVia2 (``flow/slits.py``), which stops when a strap
        is still wider than 30 um after them or its plate has less than 8%
-       of slits. A first version with one row of 3 um slits met Slt.c.TM2
-       but broke the main deck's Slt.i (6% of slits in any plate wider
-       than 35 um that has slits): 3.0 to 3.7%; the second put its rows
-       off the 5 nm grid (104 markers). 1.0.1, revision B and B0 keep the
-       straps as released.
-     - ``make drc-revb1``; ``drc`` and ``lvs`` of ``satipo_revb1``.
+       of slits. One row of 3 um slits meets Slt.c.TM2 but breaks the main
+       deck's Slt.i (6% of slits in any plate wider than 35 um that has
+       slits) at 3.0 to 3.7%.
+     - ``make drc``, ``drc-revb``, ``drc-revb0``, ``drc-revb1`` and
+       ``drc-revb2``; ``drc`` and ``lvs`` of each level.
 
 Stepping B2
 -----------
@@ -514,3 +512,33 @@ B2 (metal-only) that mends it. The last rows were found while B2 was built.
        the late reset. The enables and reports of both sides keep the
        clocked reset.
      - ``test=clk_stopped``; ``make revb2-clock-mux``
+
+Antennas
+--------
+
+A fault that every level's layout had, found on the streams with a stricter
+copy of the kit's antenna deck, and its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The net of ``A_BIST_ADDR[1]`` and ``B_BIST_ADDR[1]`` of ``u_ain``
+       reads 258 on Metal3 against 200 in the stream, with the macro's own
+       wire and gates, on all five levels. Its two diodes join it only
+       through Metal4, where a long Metal3 run along the macro's edge joins
+       both pins, and OpenROAD counts 195, without the 61 that the LEF
+       states as the macro's own ratio (ANTENNAMAXAREACAR). The kit's
+       deck passes it, since it takes the diodes at any layer.
+     - high
+     - The flow reads SRAM LEFs whose input gate areas are cut by the
+       macro's own ratio and a margin of 10 (``flow/macro_lef.py``), so
+       that the router's check and repair hold the outside wire to what
+       is left. Every level is laid out again.
+     - ``make antenna`` in each level's own checks; ``make antenna-case``
+       in CI.
+

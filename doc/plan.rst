@@ -281,6 +281,19 @@ six VSS pads. Metal5 stripes cross the SRAMs' Metal4 supply pins. TopMetal2
 lines wider than 5 um keep 5 um apart where they run side by side for over
 50 um (the kit's rule TM2.bR), in rings and straps too.
 
+The supply pad straps are 55 um wide on TopMetal2 (43 um where a ground
+strap crosses the ring on the east and west sides), and the kit's extra
+rules want a slit in TopMetal2 wider than 30 um (Slt.c.TM2). Each strap
+therefore gets two rows of slits on the slit layer, 4 um wide and at most
+18 um long, on the 5 nm grid, 1 um inside the metal and clear of TopVia2
+(``flow/slits.py``). Two rows leave no part of a strap wider than 30 um and
+put 8.3 to 8.8% of slits into each strap, over the 6% that the main deck
+asks of any plate wider than 35 um with slits. The Metal1 to Metal5 fill is
+drawn as 1.0 um squares at a 1.44 um pitch, the smallest that the extra
+filler rules allow (at least 1.0 um wide and 0.42 um apart), wherever the
+free area takes one (``flow/fill_metal.py``). Every level's stream gets
+both.
+
 Static IR drop must stay within 2% per rail at 1.25 times the heavier of two
 loads: the full program, or BIST on all eleven macros. Drop scales with
 current, so at the load's own power the limit is 2% / 1.25 = 1.6%, which is
@@ -290,6 +303,25 @@ so BIST is expected to be the heavier load. The workload run therefore ends
 with an MBIST run, and the sign-off power window covers the heavier part as
 our own measurement shows it. The level is flat, so the whole budget belongs
 to it.
+
+Antennas
+--------
+
+Each SRAM input already carries part of its antenna ratio in the macro's
+own wiring, which the kit's LEF states as ANTENNAMAXAREACAR: 20 to 82 of the
+200 that Ant.b allows. OpenROAD's check leaves that part out, so an input
+that it counts at 195 reads 258 in the stream. The flow therefore reads the
+SRAM LEFs from copies in which each input's gate area is cut by
+(200 - CAR - 10) / 200 (``flow/macro_lef.py``), so that the router's check
+and its repair hold the outside wire to what the macro leaves over, less a
+margin of 10.
+
+Every SRAM input and every gate that an SRAM output drives gets a diode
+beside it before global routing, and the repair adds diodes where the check
+asks for them. A diode protects a gate at a layer only once the metal up to
+that layer joins them, and the router may join one only through Metal4. The
+own antenna check measures the final stream that way, gates and wires
+inside the macros included (``make antenna``, in every level's own checks).
 
 Test
 ----
@@ -474,21 +506,8 @@ seven loads, and where a start net is full, a spare buffer takes the tap
 and one of the net's loads. The mapping log lists each tap with its
 driver's loads before and after.
 
-The release's Metal1 to Metal5 fill (0.6 um squares at a 1.0 um pitch)
-meets the kit's main deck but not its extra filler rules, which ask for
-squares of at least 1.0 um at least 0.42 um apart. B1's stream therefore
-gets its metal fill again as 1.0 um squares at a 1.44 um pitch, which
-covers more of the free area than before (1.15 against 0.94 mm2 on
-Metal1). The extra rules also want a slit in TopMetal2 wider than 30 um
-(Slt.c.TM2), and the supply pad straps of the power grid are 55 um wide
-(43 um where a ground strap crosses the ring on the east and west sides).
-B1's stream gets two rows of slits on the slit layer along each of the
-six straps, 4 um wide and at most 18 um long, on the 5 nm grid, 1 um
-inside the metal and clear of TopVia2 (``eco/revb1/slits.py``). Two rows leave no part of a
-strap wider than 30 um and put 8.3 to 8.8% of slits into each strap, over
-the 6% that the main deck asks of any plate wider than 35 um with slits. The layers below Metal1 are
-left as B0 has them, and ``make base-layers-revb1`` compares them with
-B0's stream.
+The layers below Metal1 are left as B0 has them, and ``make
+base-layers-revb1`` compares them with B0's stream.
 
 Stepping B2 (metal-only)
 ------------------------
