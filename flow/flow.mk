@@ -23,10 +23,12 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 # file is rewritten only when its content changes, and the sum of the stage
 # before it is one of its inputs.
 SUMS = $(FLOW_DIR)/sums
+# Each make writes its own scratch sum, since the stepping targets can run
+# side by side.
 define write_sum
 	@mkdir -p $(SUMS)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+	@scratch=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$scratch; \
+	if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 
 $(SUMS)/synth.sum: $(VERILOG_FILES) flow/config.mk flow/macro_lef.py constraints/func.sdc FORCE

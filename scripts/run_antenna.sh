@@ -35,4 +35,5 @@ fi
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/antenna.lyrdb" \
     -rd threads="$threads" > "$out/antenna.log" 2>&1 || { tail -20 "$out/antenna.log"; echo "antenna: the deck failed"; exit 1; }
 test -s "$out/antenna.lyrdb" || { echo "antenna: the deck wrote no report"; exit 1; }
-python3 -B "$(dirname "$0")/antenna_report.py" "$out/antenna.lyrdb"
+python3 -B "$(dirname "$0")/antenna_report.py" "$out/antenna.lyrdb" | tee "$out/report.txt"
+exit "${PIPESTATUS[0]}"
