@@ -53,3 +53,13 @@ revb2-clock-mux-unit,bench,,,,,,
 ci-clock-mux,ci,,,,,,
 revb2-clock-mux-clean-clone,signoff,0.670,0.000,0.086,0,0,1856210
 tool-rows-retry-clock-mux,signoff,,,,,,
+antenna-baseline-b4f7820,antenna,,,,,20,
+antenna-fill-satipo,signoff,0.508,0.000,0.059,0,0,1830897
+antenna-fill-revb,signoff,0.492,0.000,0.080,0,0,1834922
+antenna-fill-revb0,signoff,0.475,0.000,0.078,0,0,1856288
+antenna-fill-revb1,signoff,0.477,0.000,0.079,0,0,1856288
+antenna-fill-revb2,signoff,0.637,0.000,0.079,0,0,1856288
+antenna-fill-second-copy,drc,,,,,0,1830897
+antenna-fill-extra-drc,drc,,,,,0,
+antenna-fill-sequencer-tail-bench,bench,,,,,,
+ci-antenna-fill,ci,,,,,,
